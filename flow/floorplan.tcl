@@ -273,9 +273,15 @@ if {$pattern_top > $half - 10.0} {
 # mirrored so that their pins face right.
 set log_macros [macros_by_bank fakeram7_128x64]
 set log_height [expr {[[[lindex $log_macros 0] getMaster] getHeight] / double($dbu)}]
-set log_bottom [snap [expr {$half + ($half - [llength $log_macros] * $log_height) / 2.0}] $grid]
+# Abutted, the macros' M4 obstructions met and left two spacing markers
+# at each seam after detailed routing: a 2.16 um gap, which the row cuts
+# leave without rows, parts them.
+set log_gap    2.16
+set log_pitch  [expr {$log_height + $log_gap}]
+set log_stack  [expr {[llength $log_macros] * $log_pitch - $log_gap}]
+set log_bottom [snap [expr {$half + ($half - $log_stack) / 2.0}] $grid]
 for {set bank 0} {$bank < [llength $log_macros]} {incr bank} {
-    place_macro_at [lindex $log_macros $bank] $margin [expr {$log_bottom + $bank * $log_height}] MY
+    place_macro_at [lindex $log_macros $bank] $margin [expr {$log_bottom + $bank * $log_pitch}] MY
 }
 
 # Left edge: test pins below the log macros

@@ -11,6 +11,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Scan chains by the global placement, before repair buffers their nets
+source flow/stitch.tcl
+
 # Synthesis leaves one tie cell for each constant, however far its loads are
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$first_tag/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$first_tag/H
@@ -76,6 +79,7 @@ for {set y [expr {$pitch / 2}]} {$y < $side} {set y [expr {$y + $pitch}]} {
 
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_$first_tag]
 set spare_count 0
+set spare_insts {}
 set cluster 0
 foreach site $sites {
     lassign $site x y
@@ -84,7 +88,7 @@ foreach site $sites {
     [$tie findITerm L] connect $tie_net
     $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $tie setPlacementStatus PLACED
-    $tie setDoNotTouch 1
+    lappend spare_insts $tie
     set index 0
     foreach kind $spare_kit {
         set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_$first_tag]
@@ -98,13 +102,18 @@ foreach site $sites {
         set dy [expr {($index / 5) * 0.27}]
         $inst setLocation [expr {round(($x + $dx) * $dbu)}] [expr {round(($y + $dy) * $dbu)}]
         $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
+        lappend spare_insts $inst
         incr index
         incr spare_count
     }
     incr cluster
 }
+# Supplies first: global_connect passes over a cell that is already kept
+# from change, which left the spares' supply pins on no net
 global_connect
+foreach inst $spare_insts {
+    $inst setDoNotTouch 1
+}
 
 # ============================================================================
 # Detailed placement

@@ -24,7 +24,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco insertion signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state clean-flow FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings clean-flow FORCE
 
 all: place
 
@@ -160,6 +160,10 @@ model:
 
 clock-test:
 	bash tests/clock_control/run.sh
+
+# Hold buffers on crossing paths after the last hold repair
+hold-crossings: $(FLOW)/6_final.odb
+	CHECK_ODB=$(FLOW)/6_final.odb bash scripts/hold_crossings.sh
 
 four-state:
 	bash tests/four_state/run.sh

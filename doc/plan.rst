@@ -207,8 +207,8 @@ Otherwise ``grade_select`` 1 selects ``phy_b`` and 0 selects ``phy_a``, and the 
 successive cycles of its own clock. A source counts as off when its enable and the copy of the
 enable taken on its falling edge are both low, because the ICG passes the high phase in which the
 enable falls. ``core`` therefore shows only whole phases of one source (no phase under 555 ps).
-A grade switch stops ``core`` for 6 to 9 ns, entering shift for about 10 ns and leaving it for up
-to 50 ns. ``grade_active`` is 1 while ``phy_b`` drives ``core`` and follows the mux two ``core``
+A grade switch stops ``core`` for 6 to 10 ns. Entering shift stops it for 41 to 51 ns, since
+``clk_scan`` is slow, and leaving shift for 14.5 to 18.3 ns (bench run ``test=switch``). ``grade_active`` is 1 while ``phy_b`` drives ``core`` and follows the mux two ``core``
 cycles after the restart. ``grade_select`` and ``test_mode`` must not change again until the
 switch is complete. The tester runs ``clk_scan`` while ``test_mode`` changes and holds both
 resets high while ``test_mode`` is 1. Outside test mode ``clk_scan`` may be stopped low. The mux

@@ -57,8 +57,11 @@ No.  Failing case                          Severity  Fix                        
 10   Chain balance within 10% conflicts    medium    Balance applies to ``core`` chains; the      Floorplan and scan rule check on the
      with a small ``fabric`` root                    ``fabric`` flip-flops take their own chain   stitched netlist; scan shift simulation
                                                                                                   (*open*)
-11   Shift hold repair pads functional     medium    The flow's constraints keep the crossing     Hold buffer count on crossing nets after
-     crossings between the roots                     exceptions in every mode                     hold repair (*open*)
+11   Shift hold repair pads functional     medium    The flow's constraints keep the crossing     Hold-crossing check after hold repair
+     crossings between the roots                     exceptions in every mode                     (``make hold-crossings``): of 6,895 hold
+                                                                                                  buffers, none between clocks or ahead
+                                                                                                  of a first stage (second pass, global
+                                                                                                  route)
 12   The kit cannot state the L as an      medium    Abstract with the bounding box as size and   Abstract read into a scratch chip with a
      OVERLAP shape                                   obstructions over the L alone                stand-in PHY macro in the notch (*open*)
 ===  ====================================  ========  ===========================================  ==========================================

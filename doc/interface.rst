@@ -271,8 +271,10 @@ Bits           Field
 6.1 Access
 ----------
 
-``ahb_hreadyout`` is low from the first ``fabric`` edge of a ``fabric`` reset until the port has
-left reset, which is the fourth edge of its restarted clock after ``rst_fabric_n`` rises. A
+``ahb_hreadyout`` and ``ahb_hresp`` are low from the fall of ``rst_fabric_n`` until the port has
+left reset, which is the fourth edge of its restarted clock after ``rst_fabric_n`` rises. They are
+held low by the port's reset synchronizer, which asserts at the pin, because the ``fabric`` root
+is stopped during the reset and, from power-up, the port's own flip-flops hold unknown values. A
 master released with the port therefore waits in its first address phase.
 
 Every register is 32 bits wide and is reached by word transfers only. A transfer with another

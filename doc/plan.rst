@@ -240,7 +240,9 @@ four edges in reset, and then closes its gate through its own flip-flops. The ``
 at once. A reset never opens a gate. After ``rst_core_n`` rises the mux restarts on ``phy_a``
 (``scan`` in test mode), and ``core_reset`` is released on the fourth ``core`` edge after the
 restart, 8 to 9 ns after the pin. ``core_reset_in_fabric`` follows ``core_reset`` through two
-``fabric`` flip-flops on both edges. ``rst_fabric_n`` acts in the same way on the ``fabric`` root
+``fabric`` flip-flops on both edges. While ``fabric_reset`` and ``core_reset`` are both 1 it is
+set at once, because with both resets from power-up the ``fabric`` root may not run before the
+``core`` reset ends, and the port must still clear its request toggle. ``rst_fabric_n`` acts in the same way on the ``fabric`` root
 and ``fabric_reset``.
 
 The effect of each reset alone and its minimum low time are below. The minimum covers the close
@@ -500,7 +502,8 @@ Signal                          From       Meaning
 ``acknowledge_toggle``          core       Follows ``request_toggle`` when the access is done
 ``acknowledge_rdata`` [32]      core       Read data, stable while the toggles are equal
 ``acknowledge_error``           core       1 for an address that is not listed
-``core_released``               core       1 once ``core`` has left reset
+``core_released``               core       1 once ``core`` has left reset and seen
+                                           ``core_reset_in_fabric`` low
 ==============================  =========  =====================================================
 
 The handshake runs as follows.
@@ -515,7 +518,10 @@ The handshake runs as follows.
    after the two toggles are equal, and answers OKAY, or ERROR for ``acknowledge_error``, only
    if the release is still seen and ``core_reset_in_fabric`` is 0.
 
-A ``core`` reset clears ``acknowledge_toggle`` and ``core_released`` at the same edge. The port
+A ``core`` reset clears ``acknowledge_toggle`` and ``core_released`` at the same edge.
+``core_released`` rises only after ``core`` has seen ``core_reset_in_fabric`` low through two
+flip-flops of its own, so that a toggle from a port that has not run since power-up is never
+taken. The port
 ends an outstanding access with ERROR as soon as it sees either, and while
 ``core_reset_in_fabric`` is 1 it holds the toggle and the fields at 0, to match. A ``fabric``
 reset returns the port to idle but keeps the toggle and the fields, so an access already passed

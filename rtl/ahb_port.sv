@@ -30,6 +30,15 @@ module ahb_port (
     input  logic        core_released
 );
 
+    // The fabric root is stopped through a reset from power-up, so the port's
+    // own flops keep their start values until it runs. The outputs are held
+    // low by the reset synchronizer, which asserts at the pin.
+    logic hreadyout_register;
+    logic hresp_register;
+
+    assign ahb_hreadyout = hreadyout_register & ~fabric_reset;
+    assign ahb_hresp     = hresp_register & ~fabric_reset;
+
     // ========================================================================
     // Returns from core
     // ========================================================================
@@ -100,8 +109,8 @@ module ahb_port (
         // an OKAY for a transfer that nothing took
         if (fabric_reset) begin
             state          <= STATE_IDLE;
-            ahb_hreadyout  <= 1'b0;
-            ahb_hresp      <= 1'b0;
+            hreadyout_register  <= 1'b0;
+            hresp_register      <= 1'b0;
             ahb_hrdata     <= 32'd0;
         end else begin
             case (state)
@@ -110,24 +119,24 @@ module ahb_port (
                     if (address_phase) begin
                         if (transfer_legal & core_available) begin
                             state         <= STATE_LOAD;
-                            ahb_hreadyout <= 1'b0;
-                            ahb_hresp     <= 1'b0;
+                            hreadyout_register <= 1'b0;
+                            hresp_register     <= 1'b0;
                         end else begin
                             state         <= STATE_ERROR_FIRST;
-                            ahb_hreadyout <= 1'b0;
-                            ahb_hresp     <= 1'b1;
+                            hreadyout_register <= 1'b0;
+                            hresp_register     <= 1'b1;
                         end
                     end else begin
                         state         <= STATE_IDLE;
-                        ahb_hreadyout <= 1'b1;
-                        ahb_hresp     <= 1'b0;
+                        hreadyout_register <= 1'b1;
+                        hresp_register     <= 1'b0;
                     end
                 end
 
                 STATE_LOAD: begin
                     if (!core_available) begin
                         state     <= STATE_ERROR_FIRST;
-                        ahb_hresp <= 1'b1;
+                        hresp_register <= 1'b1;
                     end else if (request_free) begin
                         state <= STATE_ISSUE;
                     end
@@ -137,7 +146,7 @@ module ahb_port (
                 STATE_WAIT: begin
                     if (!core_available) begin
                         state     <= STATE_ERROR_FIRST;
-                        ahb_hresp <= 1'b1;
+                        hresp_register <= 1'b1;
                     end else if (state == STATE_ISSUE) begin
                         state <= STATE_WAIT;
                     end else if (request_free) begin
@@ -148,10 +157,10 @@ module ahb_port (
                 STATE_CONFIRM: begin
                     if (!core_available || acknowledge_error) begin
                         state     <= STATE_ERROR_FIRST;
-                        ahb_hresp <= 1'b1;
+                        hresp_register <= 1'b1;
                     end else begin
                         state         <= STATE_IDLE;
-                        ahb_hreadyout <= 1'b1;
+                        hreadyout_register <= 1'b1;
                         if (!transfer_write) begin
                             ahb_hrdata <= acknowledge_rdata;
                         end
@@ -160,13 +169,13 @@ module ahb_port (
 
                 STATE_ERROR_FIRST: begin
                     state         <= STATE_ERROR_SECOND;
-                    ahb_hreadyout <= 1'b1;
+                    hreadyout_register <= 1'b1;
                 end
 
                 default: begin
                     state         <= STATE_IDLE;
-                    ahb_hreadyout <= 1'b1;
-                    ahb_hresp     <= 1'b0;
+                    hreadyout_register <= 1'b1;
+                    hresp_register     <= 1'b0;
                 end
             endcase
         end

@@ -359,6 +359,7 @@ module aktau_rcd #(
     control_registers u_control_registers (
         .core_clock            (core_clock),
         .core_reset            (core_reset),
+        .core_reset_in_fabric  (core_reset_in_fabric),
         .request_toggle        (request_toggle),
         .request_write         (request_write),
         .request_address       (request_address),

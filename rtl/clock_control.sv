@@ -365,10 +365,16 @@ module clock_control (
         .data_out (fabric_reset)
     );
 
-    // Level synchronizer, so both edges reach fabric on fabric edges
-    synchronizer u_core_reset_in_fabric_sync (
+    // Level synchronizer, so both edges reach live fabric logic on fabric
+    // edges. While both resets are asserted it is set at once, because the
+    // fabric root may not run before the core reset ends (power-up with both
+    // resets together), and fabric must still clear its request toggle.
+    synchronizer #(
+        .ASYNC_RESET (1'b1),
+        .RESET_VALUE (1'b1)
+    ) u_core_reset_in_fabric_sync (
         .clock    (fabric_clock),
-        .reset    (1'b0),
+        .reset    (fabric_reset & core_reset),
         .data_in  (core_reset),
         .data_out (core_reset_in_fabric)
     );

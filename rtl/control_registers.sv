@@ -5,6 +5,7 @@
 module control_registers (
     input  logic         core_clock,
     input  logic         core_reset,
+    input  logic         core_reset_in_fabric,
 
     input  logic         request_toggle,
     input  logic         request_write,
@@ -105,6 +106,18 @@ module control_registers (
         .data_out (request_synchronized)
     );
 
+    // Register accesses start only once fabric has seen the core reset end,
+    // so that a request toggle from a fabric side that has not run since
+    // power-up is never taken
+    logic fabric_saw_reset;
+
+    synchronizer #(.WIDTH(1), .RESET_VALUE(1'b1)) fabric_reset_view_synchronizer (
+        .clock    (core_clock),
+        .reset    (core_reset),
+        .data_in  (core_reset_in_fabric),
+        .data_out (fabric_saw_reset)
+    );
+
     assign request_start = core_released & ~access_valid & ~perform_valid & (request_synchronized != acknowledge_toggle);
     assign access_offset = {access_address, 2'b00};
 
@@ -114,7 +127,7 @@ module control_registers (
             access_valid  <= 1'b0;
             perform_valid <= 1'b0;
         end else begin
-            core_released <= 1'b1;
+            core_released <= core_released | ~fabric_saw_reset;
             access_valid  <= request_start;
             perform_valid <= access_valid;
         end

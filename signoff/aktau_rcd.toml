@@ -76,9 +76,15 @@ scheme   = "synchroniser"
 from     = ["u_ahb_port.request_toggle_reg", "u_control_registers.acknowledge_toggle_reg",
             "u_control_registers.core_released_reg"]
 gated_by = ["u_clock_control.u_core_reset_sync.lane[0].stage[2].reset_flop.u_flop",
-            "u_clock_control.u_core_reset_in_fabric_sync.lane[0].stage[2].flop.u_flop",
+            "u_clock_control.u_core_reset_in_fabric_sync.lane[0].stage[2].reset_flop.u_flop",
             "u_clock_control.u_fabric_reset_sync.lane[0].stage[2].reset_flop.u_flop"]
 reason   = "register request and acknowledge toggles and the released flag, two flops on the receiving root"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_control.u_core_reset_in_fabric_sync.lane[0].stage[2].reset_flop.u_flop"]
+gated_by = ["u_clock_control.u_core_reset_sync.lane[0].stage[2].reset_flop.u_flop"]
+reason   = "fabric's view of the core reset back into core, two flops that hold register accesses until fabric has seen the reset end"
 
 [[crossing]]
 scheme = "qualified"

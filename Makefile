@@ -24,7 +24,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco insertion signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings clean-flow FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift clean-flow FORCE
 
 all: place
 
@@ -160,6 +160,10 @@ model:
 
 clock-test:
 	bash tests/clock_control/run.sh
+
+# Scan shift through every chain of the routed netlist
+scan-shift: $(FLOW)/6_final.odb
+	NETLIST=$(FLOW)/6_final.v ORDER_FILE=$(FLOW)/3_place_chains.txt bash tests/scan_shift/run.sh
 
 # Hold buffers on crossing paths after the last hold repair
 hold-crossings: $(FLOW)/6_final.odb

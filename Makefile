@@ -23,8 +23,8 @@ export FLOW_DIR := $(FLOW)
 # Pictures are drawn without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth scan floorplan place cts route finish eco insertion signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift clean-flow FORCE
+.PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases clean-flow FORCE
 
 all: place
 
@@ -112,14 +112,6 @@ eco: $(FLOW)/6_final.odb
 	$(call run_stage,6_1_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,6_final,FINISH_INPUT=$(FLOW)/6_1_eco.odb $(OPENROAD) flow/finish.tcl)
 
-# Insertion from each PHY clock pin at SS, one mode a session
-insertion: $(FLOW)/6_final.odb
-	rm -f $(FLOW)/reports/6_final_insertion.txt
-	for mode in ddr7200 ddr4800; do \
-	    REPORT_ODB=$(FLOW)/6_final.odb REPORT_SDC=constraints/$$mode.sdc \
-	    REPORT_OUT=$(FLOW)/reports/6_final_insertion.txt $(OPENROAD) flow/report.tcl; \
-	done
-
 cts:    $(FLOW)/4_cts.odb
 route:  $(FLOW)/5_2_route.odb
 finish: $(FLOW)/6_final.odb
@@ -146,10 +138,11 @@ early: $(FLOW)/3_1_global.odb
 
 ci: signoff-ci clock-test four-state ci-place early
 
-# The whole sign-off: every stage to GDS, the command, and the project's own
-# scripts that exist so far (the missing ones stand in signoff/pending)
-signoff: $(FLOW)/6_final.odb insertion clock-test four-state
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES)
+# The whole sign-off: every stage to GDS, the command, then the project's own
+# checks, each run whatever the others gave
+signoff: $(FLOW)/6_final.odb
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES); status=$$?; \
+	bash scripts/own_checks.sh || status=1; exit $$status
 
 # ============================================================================
 # Models and unit tests
@@ -164,6 +157,28 @@ clock-test:
 # Scan shift through every chain of the routed netlist
 scan-shift: $(FLOW)/6_final.odb
 	NETLIST=$(FLOW)/6_final.v ORDER_FILE=$(FLOW)/3_place_chains.txt bash tests/scan_shift/run.sh
+
+# Hand-off views of the final database, one corner a session
+views: $(FLOW)/6_final.odb
+	VIEW_ODB=$(FLOW)/6_final.odb VIEW_THREADS=$(NUM_CORES) bash scripts/views.sh
+
+# The abstract and a slow view read into a scratch chip with a stand-in PHY in the notch
+abstract-test: views
+	ABSTRACT_THREADS=$(NUM_CORES) bash tests/abstract/run.sh
+
+# Figures that sign-off does not measure: utilization, SLVT share, insertion
+# from each PHY pin, match, skew and the port registers' early branch
+figures: $(FLOW)/6_final.odb
+	FIGURES_ODB=$(FLOW)/6_final.odb bash scripts/figures.sh
+
+# Capture mode between the two roots at SS and FF
+capture-timing: $(FLOW)/6_final.odb
+	CAPTURE_ODB=$(FLOW)/6_final.odb bash scripts/capture_timing.sh
+
+# Bad inputs that the figures and capture checks must reject
+check-cases: $(FLOW)/6_final.odb
+	FIGURES_ODB=$(FLOW)/6_final.odb FIGURES_UNBUILT_ODB=$(FLOW)/3_place.odb bash tests/cases/figures_must_fail.sh
+	CAPTURE_ODB=$(FLOW)/6_final.odb bash tests/cases/capture_must_fail.sh
 
 # Hold buffers on crossing paths after the last hold repair
 hold-crossings: $(FLOW)/6_final.odb

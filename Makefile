@@ -102,18 +102,25 @@ $(eval $(call stamp,5_route,$(FLOW)/4_cts.odb flow/route.tcl $(BACKEND_INPUTS),)
 $(FLOW)/5_2_route.odb: $(FLOW)/5_route.sha
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
 
-$(eval $(call stamp,6_final,$(FLOW)/5_2_route.odb flow/finish.tcl $(BACKEND_INPUTS),$(VT_LIST)))
-$(FLOW)/6_final.odb $(FLOW)/6_final.gds: $(FLOW)/6_final.sha
-	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
+# The ECO stage mends the last misses on the routed database as a script,
+# one mode a session, since a session holds one set of constraints:
+# - shift: hold from the PHY inputs, which take no PHY budget in shift
+# - capture: hold between the two roots, which the other modes leave free
+#   because the roots are asynchronous there
+$(eval $(call stamp,5_3_eco,$(FLOW)/5_2_route.odb flow/eco.tcl constraints/shift.sdc constraints/capture.sdc $(BACKEND_INPUTS),))
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.sha
+	$(call run_stage,5_3_eco_shift,ECO_INPUT=$(FLOW)/5_2_route.odb ECO_OUTPUT=$(FLOW)/5_3_eco_shift.odb \
+	    ECO_SDC=constraints/shift.sdc ECO_HOLD_MARGIN=5 $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_3_eco,ECO_INPUT=$(FLOW)/5_3_eco_shift.odb ECO_OUTPUT=$(FLOW)/5_3_eco.odb \
+	    ECO_SDC=constraints/capture.sdc ECO_HOLD_MARGIN=10 $(OPENROAD) flow/eco.tcl)
 
-# The ECO works on the final database and hands its result to finish.tcl,
-# which writes 6_final again
-eco: $(FLOW)/6_final.odb
-	$(call run_stage,6_1_eco,$(OPENROAD) flow/eco.tcl)
-	$(call run_stage,6_final,FINISH_INPUT=$(FLOW)/6_1_eco.odb $(OPENROAD) flow/finish.tcl)
+$(eval $(call stamp,6_final,$(FLOW)/5_3_eco.odb flow/finish.tcl $(BACKEND_INPUTS),$(VT_LIST)))
+$(FLOW)/6_final.odb $(FLOW)/6_final.gds: $(FLOW)/6_final.sha
+	$(call run_stage,6_final,FINISH_INPUT=$(FLOW)/5_3_eco.odb $(OPENROAD) flow/finish.tcl)
 
 cts:    $(FLOW)/4_cts.odb
 route:  $(FLOW)/5_2_route.odb
+eco:    $(FLOW)/5_3_eco.odb
 finish: $(FLOW)/6_final.odb
 
 # ============================================================================

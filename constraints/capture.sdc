@@ -41,3 +41,20 @@ unset_path_exceptions -from [get_clocks core] -to [get_clocks fabric_root]
 unset_path_exceptions -to $core_reset_seen
 
 source [file join [file dirname [info script]] ports.tcl]
+
+# ============================================================================
+# PHY ports
+# ============================================================================
+
+# The tester drives and strobes the PHY ports in a capture cycle as it does
+# in shift, so they take half the scan period from the mean arrival of core,
+# with no hold margin from the PHY budget.
+set half_core [expr {0.5 * $period(core)}]
+set phy_ends  [concat $phy_outputs [get_ports alert_n]]
+unset_input_delay  -clock scan $phy_inputs
+unset_output_delay -clock scan $phy_ends
+set_input_delay  {*}$core_outside -max $half_core $phy_inputs
+set_input_delay  {*}$core_outside -min 0.0        $phy_inputs
+set_output_delay {*}$core_outside -max $half_core $phy_ends
+set_output_delay {*}$core_outside -min 0.0        $phy_ends
+set_load 10.0 $phy_ends

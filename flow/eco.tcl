@@ -1,14 +1,23 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed and filled database
+# eco.tcl : timing ECO on the routed database
 # ============================================================================
 source flow/setup.tcl
 source flow/report.tcl
 
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/6_final.odb"}]
+set input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/5_2_route.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$flow_dir/5_3_eco.odb"}]
+set name   [file rootname [file tail $output]]
 load_corners $input
 set ::clock_tree_built 1
-read_constraints
+
+# ECO_SDC names the mode whose misses are mended, by default the flow's
+if {[info exists ::env(ECO_SDC)]} {
+    read_sdc $::env(ECO_SDC)
+} else {
+    read_constraints
+}
 set_propagated_clock [all_clocks]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -24,13 +33,13 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
     read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $flow_dir/6_1_eco_before.spef
+    write_spef $flow_dir/${name}_before.spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $flow_dir/6_1_eco_before.spef
+        read_spef -corner $corner $flow_dir/${name}_before.spef
     }
 }
 
-set report [open $report_dir/6_1_eco.txt w]
+set report [open $report_dir/${name}.txt w]
 fconfigure $report -buffering line
 report_slack $report before
 
@@ -64,7 +73,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_cell_choice
 
 # Unchanged cells are locked, so that only new and resized cells move
@@ -107,29 +116,19 @@ dict for {name pins} $places_after {
     incr rerouted
 }
 puts $report [format "%-28s %6d" "nets routed again" $rerouted]
-global_route -end_incremental -congestion_report_file $report_dir/6_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
 
 # ============================================================================
-# Routing and fill
+# Routing
 # ============================================================================
 
-detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -verbose 1
-
-set fillers {}
-foreach vt $vt_list {
-    set tag [string map {VT ""} $vt]
-    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $flow_dir/6_1_eco.odb
+detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1
+write_db $output
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_1_eco.spef
+write_spef $flow_dir/${name}.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_1_eco.spef
+    read_spef -corner $corner $flow_dir/${name}.spef
 }
 report_slack $report after
 report_cells $report after

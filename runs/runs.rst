@@ -19,6 +19,7 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 4      First global route      global route         +18.0     0        +32.3    1 tile    n/a    7,808        first_clock_tree
 5      First detailed route    stopped at iter. 9   n/a       n/a      n/a      n/a       268    7,808        first_clock_tree
 6      Second detailed route   iteration 64, lost   n/a       n/a      n/a      n/a       2      7,808        first_clock_tree
+7      First routed database   GDS, signoff run     +23.5     0        -33.2    0         0      8,130        first_routed
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
 The function runs are recorded in ``bench``.

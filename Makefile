@@ -92,9 +92,21 @@ pin-order:
 
 BACKEND_INPUTS := flow/setup.tcl flow/report.tcl $(SDC_INPUTS)
 
-$(eval $(call stamp,4_cts,$(FLOW)/3_place.odb flow/cts.tcl $(BACKEND_INPUTS),))
+$(eval $(call stamp,4_1_cts,$(FLOW)/3_place.odb flow/cts.tcl $(BACKEND_INPUTS),))
+$(FLOW)/4_1_cts.odb: $(FLOW)/4_1_cts.sha
+	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
+
+# Hold in the test modes, one mode a session, since a session holds one set
+# of constraints:
+# - shift: the PHY inputs, which take no PHY budget in shift
+# - capture: between the two roots, which the other modes leave free because
+#   the roots are asynchronous there
+$(eval $(call stamp,4_cts,$(FLOW)/4_1_cts.odb flow/modes.tcl constraints/shift.sdc constraints/capture.sdc $(BACKEND_INPUTS),))
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.sha
-	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,4_2_shift,MODES_INPUT=$(FLOW)/4_1_cts.odb MODES_OUTPUT=$(FLOW)/4_2_shift.odb \
+	    MODES_SDC=constraints/shift.sdc MODES_HOLD_MARGIN=10 $(OPENROAD) flow/modes.tcl)
+	$(call run_stage,4_3_capture,MODES_INPUT=$(FLOW)/4_2_shift.odb MODES_OUTPUT=$(FLOW)/4_cts.odb \
+	    MODES_SDC=constraints/capture.sdc MODES_HOLD_MARGIN=10 $(OPENROAD) flow/modes.tcl)
 
 # route.tcl writes 5_1_grt.odb, stops there unless the global routes have
 # no overflow and setup is within 30 ps, then writes 5_2_route.odb
@@ -102,25 +114,20 @@ $(eval $(call stamp,5_route,$(FLOW)/4_cts.odb flow/route.tcl $(BACKEND_INPUTS),)
 $(FLOW)/5_2_route.odb: $(FLOW)/5_route.sha
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
 
-# The ECO stage mends the last misses on the routed database as a script,
-# one mode a session, since a session holds one set of constraints:
-# - shift: hold from the PHY inputs, which take no PHY budget in shift
-# - capture: hold between the two roots, which the other modes leave free
-#   because the roots are asynchronous there
-$(eval $(call stamp,5_3_eco,$(FLOW)/5_2_route.odb flow/eco.tcl constraints/shift.sdc constraints/capture.sdc $(BACKEND_INPUTS),))
-$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.sha
-	$(call run_stage,5_3_eco_shift,ECO_INPUT=$(FLOW)/5_2_route.odb ECO_OUTPUT=$(FLOW)/5_3_eco_shift.odb \
-	    ECO_SDC=constraints/shift.sdc ECO_HOLD_MARGIN=5 $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,5_3_eco,ECO_INPUT=$(FLOW)/5_3_eco_shift.odb ECO_OUTPUT=$(FLOW)/5_3_eco.odb \
-	    ECO_SDC=constraints/capture.sdc ECO_HOLD_MARGIN=10 $(OPENROAD) flow/eco.tcl)
-
-$(eval $(call stamp,6_final,$(FLOW)/5_3_eco.odb flow/finish.tcl $(BACKEND_INPUTS),$(VT_LIST)))
+$(eval $(call stamp,6_final,$(FLOW)/5_2_route.odb flow/finish.tcl $(BACKEND_INPUTS),$(VT_LIST)))
 $(FLOW)/6_final.odb $(FLOW)/6_final.gds: $(FLOW)/6_final.sha
+	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+# The ECO works on the routed database in one mode's constraints and writes
+# 5_3_eco.odb, which finish.tcl then fills (FINISH_INPUT). It is run by hand
+# when needed and is not part of the chain above.
+ECO_SDC ?= constraints/flow.sdc
+eco: $(FLOW)/5_2_route.odb
+	$(call run_stage,5_3_eco,ECO_SDC=$(ECO_SDC) $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,6_final,FINISH_INPUT=$(FLOW)/5_3_eco.odb $(OPENROAD) flow/finish.tcl)
 
 cts:    $(FLOW)/4_cts.odb
 route:  $(FLOW)/5_2_route.odb
-eco:    $(FLOW)/5_3_eco.odb
 finish: $(FLOW)/6_final.odb
 
 # ============================================================================

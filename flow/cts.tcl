@@ -217,4 +217,4 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/4_cts_
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
     > $report_dir/4_cts_drv.txt
 
-write_db $flow_dir/4_cts.odb
+write_db $flow_dir/4_1_cts.odb

@@ -59,8 +59,16 @@ set crossing_buffers {}
 set unread 0
 set unclocked 0
 set judged 0
+# Capture's own buffers mend hold between the roots on purpose and are only
+# counted. The flow's and shift's buffers are judged.
+set capture_buffers 0
 foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || ![is_buffer $inst]} {
+    if {[string match capture_hold* [$inst getName]] && [is_buffer $inst]} {
+        incr capture_buffers
+        continue
+    }
+    if {![string match hold* [$inst getName]] && ![string match shift_hold* [$inst getName]]
+        || ![is_buffer $inst]} {
         continue
     }
     incr hold_buffers
@@ -105,7 +113,8 @@ foreach inst [$block getInsts] {
 set failed [expr {[llength $first_stage_buffers] > 0 || [llength $crossing_buffers] > 0
                   || $hold_buffers == 0 || $unread > 0 || $unclocked > 0 || $judged == 0}]
 puts [format "%-44s %s" "database" $odb_file]
-puts [format "%-44s %6d" "hold buffers" $hold_buffers]
+puts [format "%-44s %6d" "hold buffers of the flow and shift" $hold_buffers]
+puts [format "%-44s %6d" "hold buffers of capture, not judged" $capture_buffers]
 puts [format "%-44s %6d" "endpoints without a timed hold path" $unread]
 puts [format "%-44s %6d" "flop endpoints judged by their hold path" $judged]
 puts [format "%-44s %6d" "hold paths without a clock" $unclocked]

@@ -55,15 +55,17 @@ No.  Failing case                          Severity  Fix                        
      margin at 420 ps                                gate on port registers, trunks on M5 to M7   SS on the first clock tree (run record
                                                                                                   of the first clock tree: 361.7 ps)
 10   Chain balance within 10% conflicts    medium    Balance applies to ``core`` chains; the      Floorplan and scan rule check on the
-     with a small ``fabric`` root                    ``fabric`` flip-flops take their own chain   stitched netlist; scan shift simulation
-                                                                                                  (*open*)
+     with a small ``fabric`` root                    ``fabric`` flip-flops take their own chain   stitched netlist (311 to 312 flip-flops);
+                                                                                                  scan shift simulation of the routed
+                                                                                                  netlist (``make scan-shift``)
 11   Shift hold repair pads functional     medium    The flow's constraints keep the crossing     Hold-crossing check after hold repair
      crossings between the roots                     exceptions in every mode                     (``make hold-crossings``): of 6,895 hold
                                                                                                   buffers, none between clocks or ahead
                                                                                                   of a first stage (second pass, global
                                                                                                   route)
 12   The kit cannot state the L as an      medium    Abstract with the bounding box as size and   Abstract read into a scratch chip with a
-     OVERLAP shape                                   obstructions over the L alone                stand-in PHY macro in the notch (*open*)
+     OVERLAP shape                                   obstructions over the L alone                stand-in PHY macro in the notch, routed
+                                                                                                  and timed (``make abstract-test``)
 ===  ====================================  ========  ===========================================  ==========================================
 
 3. Second review
@@ -91,7 +93,8 @@ No.  Failing case                          Severity  Fix                        
 17   The ``fabric`` copy of the core       medium    Two-stage level synchronizer on both         Bench run ``test=resets``, core reset in
      reset changes asynchronously                    edges into ``fabric``                        each cycle of an AHB transfer
      under live AHB logic
-18   Scan capture between the roots is     medium    A capture timing check without the           Not covered yet (*open*)
-     timed in no mode                                crossing exceptions, with hold repair on
-                                                     the crossings
+18   Scan capture between the roots is     medium    A capture timing check without the           Capture timing check at SS and FF
+     timed in no mode                                crossing exceptions, with hold repair on     (``make capture-timing``), failing by
+                                                     the crossings                                155.8 ps on the first routed database;
+                                                                                                  capture hold repair before routing
 ===  ====================================  ========  ===========================================  ==========================================

@@ -88,7 +88,7 @@ Port                 Dir    Width  Function
 ===================  =====  =====  ==========================================================
 ``ahb_hsel``         in     1      Slave select
 ``ahb_haddr``        in     12     Byte address within the window
-``ahb_htrans``       in     2      Transfer type (IDLE, BUSY, NONSEQ, SEQ)
+``ahb_htrans``       in     2      Transfer type, BUSY answered as IDLE (only bit 1 is read)
 ``ahb_hwrite``       in     1      1 for a write
 ``ahb_hsize``        in     3      Transfer size, only 3'b010 (word) is accepted
 ``ahb_hburst``       in     3      Burst type, not used (every beat is decoded alone)

@@ -6,10 +6,14 @@ include = "signoff/aktau_rcd.limits.toml"
 design  = "design.json"
 patience = 4
 
+# -D flow=FOLDER judges another build of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ============================================================================
 # Modes, main first
@@ -87,6 +91,11 @@ gated_by = ["u_clock_control.u_core_reset_sync.lane[0].stage[2].reset_flop.u_flo
 reason   = "fabric's view of the core reset back into core, two flops that hold register accesses until fabric has seen the reset end"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_clock_control.u_core_reset_sync.lane[0].stage[2].reset_flop.u_flop"]
+reason = "core reset sets fabric's view of it at once while fabric is also in reset, released through the view's own two flops"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_port.request_write_reg", "u_ahb_port.request_address[*]_reg", "u_ahb_port.request_wdata[*]_reg"]
 reason = "request fields held from before the request toggle until its acknowledge, loaded by the synchronized toggle"
@@ -101,6 +110,15 @@ scheme   = "synchroniser"
 from     = ["seq_grade"]
 gated_by = ["u_clock_control.u_core_reset_sync.lane[0].stage[2].reset_flop.u_flop"]
 reason   = "asynchronous grade request from the test sequencer, two flops on core"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite inputs the port ignores: each beat is decoded alone, protection is unused, and BUSY is answered as IDLE, so only htrans[1] is read"
 
 # ============================================================================
 # Macros

@@ -155,8 +155,8 @@ ci: signoff-ci clock-test four-state ci-place early
 # The whole sign-off: every stage to GDS, the command, then the project's own
 # checks, each run whatever the others gave
 signoff: $(FLOW)/6_final.odb
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES); status=$$?; \
-	bash scripts/own_checks.sh || status=1; exit $$status
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW) -j $(NUM_CORES); status=$$?; \
+	FLOW=$(FLOW) bash scripts/own_checks.sh || status=1; exit $$status
 
 # ============================================================================
 # Models and unit tests

@@ -106,6 +106,7 @@ proc leaf_drivers {root_net} {
 
 set core_net [[[$block findInst u_clock_control.u_core_join.join3.u_cell] findITerm Y] getNet]
 set leaves   [leaf_drivers $core_net]
+set macro_buffers {}
 foreach pin $macro_pins {
     lassign [$pin getAvgXY] - px py
     set best ""
@@ -118,11 +119,24 @@ foreach pin $macro_pins {
             set best_distance $distance
         }
     }
-    set leaf_net [[$best findITerm Y] getNet]
-    $pin connect $leaf_net
-    puts $report [format "%-48s on %-24s %6.1f um" [[$pin getInst] getName] [$leaf_net getName] \
+    # The macro gets a buffer of its own beside the leaf buffer, fed from the
+    # same net. Hung on the leaf itself, its pin load made that leaf's flops
+    # the latest of the tree and took the skew from 80 to 92 ps.
+    set feed   [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] \
+                    clkbuf_macro_[llength $macro_buffers]]
+    set branch [odb::dbNet_create $block clknet_macro_[llength $macro_buffers]]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $branch
+    $pin connect $branch
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer
+    puts $report [format "%-48s beside %-24s %6.1f um" [[$pin getInst] getName] [$best getName] \
         [expr {$best_distance / double($dbu)}]]
 }
+global_connect
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

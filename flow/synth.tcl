@@ -50,7 +50,14 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 
 hierarchy -check -top $top
-synth -flatten -top $top -run :fine
+
+# Arrays become one flop per word before synth can widen or reshape them,
+# and state machines keep their RTL encoding, so that every register keeps
+# its RTL name and bit numbering for the proof against the RTL
+yosys proc
+memory_collect
+memory_map
+synth -flatten -nofsm -top $top -run :fine
 opt -fast -full
 memory_map
 opt -full

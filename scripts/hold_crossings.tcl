@@ -53,6 +53,16 @@ proc is_first_stage {iterm} {
                   && [regexp {\.stage\[1\]\.|stage\?1\?} $name]}]
 }
 
+# A root clock is one domain with the source that the flow's mode gives it,
+# so a PHY input timed on phy_a into core is no crossing
+set root_of [dict create]
+foreach clock [all_clocks] {
+    set name [get_property $clock full_name]
+    dict set root_of $name $name
+}
+dict set root_of core        $::core_master
+dict set root_of fabric_root $::fabric_master
+
 set hold_buffers 0
 set first_stage_buffers {}
 set crossing_buffers {}
@@ -99,7 +109,7 @@ foreach inst [$block getInsts] {
         incr judged
         set start_name [get_property $start full_name]
         set end_name   [get_property $end full_name]
-        if {$start_name ne $end_name} {
+        if {$start_name ne $end_name && [dict get $root_of $start_name] ne [dict get $root_of $end_name]} {
             lappend crossing_buffers "[$inst getName] -> $pin_name ($start_name to $end_name)"
         }
     }

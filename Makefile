@@ -24,7 +24,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases clean-flow FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget clean-flow FORCE
 
 all: place
 
@@ -189,10 +189,17 @@ figures: $(FLOW)/6_final.odb
 capture-timing: $(FLOW)/6_final.odb
 	CAPTURE_ODB=$(FLOW)/6_final.odb bash scripts/capture_timing.sh
 
-# Bad inputs that the figures and capture checks must reject
+# Static drop of each rail, as the whole sign-off run measured it, against
+# the block's own budget of 1.5%
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+ir-budget:
+	python3 scripts/ir_budget.py $(SIGNOFF_REPORT)
+
+# Bad inputs that the figures, capture and drop checks must reject
 check-cases: $(FLOW)/6_final.odb
 	FIGURES_ODB=$(FLOW)/6_final.odb FIGURES_UNBUILT_ODB=$(FLOW)/3_place.odb bash tests/cases/figures_must_fail.sh
 	CAPTURE_ODB=$(FLOW)/6_final.odb bash tests/cases/capture_must_fail.sh
+	! IR_BUDGET_PCT=0.5 python3 scripts/ir_budget.py $(SIGNOFF_REPORT)
 
 # Hold buffers on crossing paths after the last hold repair
 hold-crossings: $(FLOW)/6_final.odb

@@ -20,6 +20,8 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 5      First detailed route    stopped at iter. 9   n/a       n/a      n/a      n/a       268    7,808        first_clock_tree
 6      Second detailed route   iteration 64, lost   n/a       n/a      n/a      n/a       2      7,808        first_clock_tree
 7      First routed database   GDS, signoff run     +23.5     0        -33.2    0         0      8,130        first_routed
+8      Second routed database  GDS, logic run       n/a       n/a      n/a      0         0      n/a          second_routed
+9      Third routed database   GDS, whole run       +31.4     0        -2.8     0         0      8,180        second_routed
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
 The function runs are recorded in ``bench``.

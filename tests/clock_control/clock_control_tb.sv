@@ -223,9 +223,10 @@ module clock_control_tb;
     always @(posedge dut.fabric_gate_enable[0]) if (checking && dut.fabric_source_reset[0]) fail("fabric gate opened in reset");
     always @(posedge dut.fabric_gate_enable[1]) if (checking && dut.fabric_source_reset[1]) fail("fabric scan gate opened in reset");
 
-    // The fabric copy of the core reset changes only on fabric edges
+    // The fabric copy of the core reset changes only on fabric edges, but
+    // for its set while fabric is itself in reset
     always @(core_reset_in_fabric) begin
-        if (checking && $realtime != fabric_rising_time)
+        if (checking && $realtime != fabric_rising_time && !(core_reset_in_fabric && fabric_reset && core_reset))
             fail("core_reset_in_fabric changed between fabric edges");
     end
 

@@ -26,17 +26,21 @@ No.  Failing case                          Severity  Fix                        
 ===  ====================================  ========  ===========================================  ==========================================
 1    ``test_mode`` rising inside a         high      ``scan`` is the third source of the          Clock-control unit simulation, test-mode
      ``phy_a`` high phase passes a                   glitch-free ``core`` mux, the ``fabric``     sweep over 10 phases both ways; grade-switch
-     150 ps pulse through a plain                    root has a two-source mux, and the tester    gate-level simulation (*open*)
+     150 ps pulse through a plain                    root has a two-source mux, and the tester    gate-level simulation, shortest ``core``
+                                                                                                  phase 528.8 ps on the first routed
+                                                                                                  database (*open* on the signed-off one)
      test mux                                        runs ``clk_scan`` while ``test_mode``
                                                      changes
 2    Without chip select, deselect         high      ``ca_cs_n[3:0]`` frames commands; parity     Bench run ``test=parity``
      cycles raise false alerts and                   and decode act only on framed CK; a
      book phantom bursts                             failing command is blocked whole
-3    Input hold at SS in ``ddr7200``       medium    PHY port registers on an early branch of     ``signoff`` hold, ``ddr7200`` at SS, after
-     misses by 40 to 55 ps at 420 ps                 at most 360 ps without a functional clock    the first clock tree (*open*)
+3    Input hold at SS in ``ddr7200``       medium    PHY port registers on an early branch of     ``signoff`` hold in ``ddr7200`` on the
+     misses by 40 to 55 ps at 420 ps                 at most 360 ps without a functional clock    signed-off database: met at SS and FF,
+                                                                                                  port registers at most 317.2 ps
      insertion                                       gate, padding in the bottom band
 4    ``alert_n`` misses 50% by 39 ps       high      ``alert_n`` register on the early branch,    ``signoff`` setup of ``alert_n`` in
-     at 420 ps insertion                             a strong flip-flop at its pin                ``ddr7200`` at SS (*open*)
+     at 420 ps insertion                             a strong flip-flop at its pin                ``ddr7200`` at SS: +74.5 ps on the
+                                                                                                  signed-off database
 5    A RD from CK3 to CK0 of the next      medium    Parity and decode side by side, slot         Bench run ``test=latency``
      cycle needs one more CK of                      write gated by the registered decision,
      latency than an aligned one                     least latency derived from the CK3 case
@@ -53,16 +57,19 @@ No.  Failing case                          Severity  Fix                        
                                                      enabled side
 9    Insertion delay has almost no         medium    Three-source mux (root about 70 ps), no      Insertion per stage from both PHY pins at
      margin at 420 ps                                gate on port registers, trunks on M5 to M7   SS on the first clock tree (run record
-                                                                                                  of the first clock tree: 361.7 ps)
+                                                                                                  of the first clock tree: 361.7 ps);
+                                                                                                  figures check of the signed-off
+                                                                                                  database (``make figures``): 331.5 and
+                                                                                                  332.3 ps, skew 64.9 ps
 10   Chain balance within 10% conflicts    medium    Balance applies to ``core`` chains; the      Floorplan and scan rule check on the
      with a small ``fabric`` root                    ``fabric`` flip-flops take their own chain   stitched netlist (311 to 312 flip-flops);
                                                                                                   scan shift simulation of the routed
                                                                                                   netlist (``make scan-shift``)
 11   Shift hold repair pads functional     medium    The flow's constraints keep the crossing     Hold-crossing check after hold repair
-     crossings between the roots                     exceptions in every mode                     (``make hold-crossings``): of 6,895 hold
-                                                                                                  buffers, none between clocks or ahead
-                                                                                                  of a first stage (second pass, global
-                                                                                                  route)
+     crossings between the roots                     exceptions in every mode                     (``make hold-crossings``): of 7,523 hold
+                                                                                                  buffers of the flow and ``shift`` on the
+                                                                                                  signed-off database, none between the
+                                                                                                  roots or ahead of a first stage
 12   The kit cannot state the L as an      medium    Abstract with the bounding box as size and   Abstract read into a scratch chip with a
      OVERLAP shape                                   obstructions over the L alone                stand-in PHY macro in the notch, routed
                                                                                                   and timed (``make abstract-test``)

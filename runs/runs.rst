@@ -22,6 +22,7 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 7      First routed database   GDS, signoff run     +23.5     0        -33.2    0         0      8,130        first_routed
 8      Second routed database  GDS, logic run       n/a       n/a      n/a      0         0      n/a          second_routed
 9      Third routed database   GDS, whole run       +31.4     0        -2.8     0         0      8,180        second_routed
+10     Fourth routed database  SIGNOFF PASS         +74.5     0        +6.6     0         0      8,138        signed_off
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
 The function runs are recorded in ``bench``.

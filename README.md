@@ -8,78 +8,94 @@ nibble by nibble and logs every failing half-burst in three log SRAMs. The fabri
 and reads the log over AHB-Lite. The block is `aktau_rcd`, one flat level on ASAP7, with three
 modes (`ddr7200`, `ddr4800`, `shift`) on one L-shaped layout. The tester places two instances.
 
-![Placed aktau_rcd](runs/placed.png)
+![Routed aktau_rcd](runs/routed.png)
 
-**Status: not signed off.** The design is placed, and a first clock tree and global route have
-been built on it. Detailed routing reached 2 markers but no routed database was kept, so GDS
-and a whole sign-off run are open. See "Closed and open"
-below.
+**Status: signed off.** The whole `signoff` run of the fourth routed database ended with
+SIGNOFF PASS in all three modes at SS, TT and FF. The RTL is frozen at commit `a48b3bc`. The
+project's own checks pass, except the grade-switch gate-level simulation, which has run only on
+the first routed database. Four own items stay open (see "Closed and open").
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measurement. Figures come
-from the run named in the last column: the trial placement ran the flow of commit `b0f55b4`,
-and the first tree and global route ran the clock and route scripts of this commit on an earlier
-placement of the same flow, whose RTL lacked only the AHB port's HREADYOUT fix of commit
-`3a391d5`. The runs are described in `runs/`. Slacks marked "flow timer" are the flow's own
-estimate before extraction.
+The table gives each target of the specification against the signed-off database, which the
+flow of commit `da222f3` built with `make finish FLOW=build/flow4` and which was signed off from
+commit `1e31b36` (run record `runs/signed_off.rst`, figures in `runs/signoff.csv`). "Own check"
+names the project's script that measures a figure the command does not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, DDR5-7200 | at least 288 Gb/s | 288.0 Gb/s | bench `test=workload` |
-| Throughput, DDR5-4800 | at least 192 Gb/s | 192.1 Gb/s | bench `test=workload` |
-| Placed instances | about 48,000 | 41,885 after synthesis, 47,185 after the clock tree | trial placement, first tree |
-| Utilization of the L at the start | 53% | 52.3% | trial placement |
-| SLVT share of cells | at most 32% | 10.8% after synthesis | trial placement |
-| Setup in `ddr7200` at SS, placed | within 5% of the period (-56 ps) | +226.5 ps (ideal clocks) | trial placement |
-| Setup / hold after the tree, flow timer, SS | 0 / 0 | +19.8 / +41.3 ps | first tree |
-| Hold after the tree, flow timer, FF | 0 | +14.5 ps | first tree |
-| Global route overflow | 0 | 0 after repair | first global route |
-| Detailed route markers | 0 | 2 (run lost before its database was written) | second detailed route |
-| Core insertion from `clk_phy_a` / `clk_phy_b` at SS | at most 420 ps | 361.7 / 360.7 ps | first tree |
-| Insertion match at each flop | within 40 ps | 1 ps | first tree |
-| Skew | at most 80 ps | 65.9 ps | first tree |
-| PHY port registers, early branch | at most 360 ps | 324.9 to 347.6 ps | first tree |
+| Throughput, DDR5-7200 | at least 288 Gb/s | 288.03 Gb/s | `signoff` bench, `test=workload` |
+| Throughput, DDR5-4800 | at least 192 Gb/s | 192.08 Gb/s | `signoff` bench, `test=workload` |
+| Placed instances | about 48,000 | 51,569 cells (41,861 after synthesis) | `signoff` placement |
+| Utilization of the L at the start | 53% | 52.3% at the floorplan, 58.3% signed off | own check `make figures` |
+| SLVT share of cells | at most 32% | 8.5% | own check `make figures` |
+| Setup, `ddr7200` / `ddr4800` at SS | 0 | +74.5 / +335.1 ps | `signoff` slack |
+| Hold, every mode, SS / FF | 0 | +8.8 / +6.6 ps | `signoff` slack |
+| Core insertion from `clk_phy_a` / `clk_phy_b` at SS | at most 420 ps | 331.5 / 332.3 ps | own check `make figures` |
+| Insertion match at each flop | within 40 ps | under 1 ps | own check `make figures` |
+| Skew | at most 80 ps | 64.9 ps | own check `make figures`, `signoff` clocks |
+| PHY port registers, early branch | at most 360 ps | at most 317.2 ps | own check `make figures` |
+| Capture between the two roots | 0 | +79.2 ps at FF (fabric root to core) | own check `make capture-timing` |
+| Static IR drop per rail | at most 2.5% (design budget 1.5%) | 0.863% VDD, 0.726% VSS | `signoff` ir, own check `make ir-budget` |
+| Power on the workload, TT | report | 52.3 mW | `signoff` power |
+| DRC / LVS / router markers | none | none | `signoff` drc, lvs, routing |
+| Coverage, lines / branches | at least 90% | 99.5% / 99.3% | `signoff` coverage |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | `signoff` mutants |
+| Scan chains | 32 core chains within 10%, fabric alone | 311 to 312, fabric 100 | own check `make scan-shift` |
 | Parity decision | cycle after the CA input register | yes | bench `test=parity` |
 | Write-leveling latency | at most 5 cycles | 3 cycles | bench `test=leveling` |
-| Static IR drop per rail | at most 2.5% | not measured | open |
-| Sign-off in three modes at SS and FF | SIGNOFF PASS | not run | open |
+
+The design is flat, so timing has no second level to join.
 
 ## Closed and open
 
 Closed:
 - the specification, the interface specification, the plan review table and the integration
-  notes, in `doc/`;
-- RTL of every unit at full size, with `TIMELINE_DEPTH` 64;
+  notes, in `doc/`; every review finding names its test or run;
+- RTL of every unit at full size, frozen at commit `a48b3bc` with `TIMELINE_DEPTH` 64;
 - two Murphi models of the command protocol and the time wheel (`make model`);
-- the self-checking testbench, eleven runs that pass the bench, coverage and mutant checks of
-  `signoff`, and the clock-root unit simulation;
-- constraints for the three modes, which pass `signoff run --early` on the placed database;
-- synthesis, scan swap, floorplan, power grid and placement, and the floorplan rule check.
+- the self-checking testbench of eleven runs, and the clock-root unit and four-state
+  simulations;
+- constraints for the three modes and for capture;
+- the flow to GDS: synthesis, scan swap, floorplan, power grid, placement with scan stitching,
+  clock tree, hold repair of `shift` and capture, routing and finish;
+- the whole `signoff` run (SIGNOFF PASS) and the own checks: scan shift, hold on crossings,
+  clock and layout figures, capture timing, drop against 1.5%, their planted failures, and the
+  hand-off views with the abstract test in a scratch chip.
 
-Open (each stands in `signoff/pending` with its figure):
-- scan chains are swapped in but not stitched yet;
-- routing, GDS, extraction and a whole sign-off run in all three modes;
-- the grade-switch gate-level simulation and the scan shift simulation; the four-state
-  simulation passes but misses an X that an `if` or `case` hides, or that shifts out early;
-- the scan capture timing check between the two roots;
-- six mutant survivors that still need better tests (run record of the function checks);
-- hand-off views (LEF, Liberty per mode and corner, SPEF, SDC) and the abstract test in a
-  scratch chip.
+Open (each stands in `signoff/pending`):
+- the grade-switch gate-level simulation has run only on the first routed database, where it
+  found no phase under 500 ps at either root (shortest 528.8 ps) and no lost or repeated
+  half-burst; it has no make target yet;
+- the four-state simulation misses an X that an `if` or `case` hides, or that shifts out early;
+- mutant 95, the carry into bits 47:36 of the cycle counter, survives: it first acts after
+  2^36 core cycles;
+- the scripted ECO on a routed database (`make eco`) drew 1.6 million markers in its first
+  detailed-route pass and was stopped, so no ECO on a routed database works yet.
+
+Known weaknesses:
+- DRC runs on sampled windows (65 of 324) and the kit has no LVS deck, so LVS traces metal and
+  vias to the cells' pins;
+- the SRAM timing views are typical only, derated by 10%;
+- the scan shift simulation is zero-delay, and compares its trace with the flow's order file
+  only for information;
+- the hand-off Liberty views carry no derate and no port budget.
 
 ## Use
 
 The project needs the machine's `signoff` command, Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+Icarus Verilog 13 and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
 | `make ci` | The test command: the lock, design, bench, coverage and mutant checks of `signoff`, the clock-root and four-state simulations, the flow through global placement with its checks, `signoff run --early` and the floorplan rules |
-| `make signoff` | Every stage to GDS, then the whole `signoff` run and the project's own checks |
-| `make place` | Synthesis, scan swap, floorplan, power grid and placement into `build/flow/` |
-| `make cts route finish` | Clock tree, routing and GDS (`make eco` for the ECO stage) |
+| `make signoff` | Every stage to GDS, the whole `signoff` run, then every own check (`scripts/own_checks.sh`) |
+| `make place` | Synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/flow/` |
+| `make cts route finish` | Clock tree, hold of the test modes, routing and GDS |
+| `make scan-shift hold-crossings figures capture-timing ir-budget check-cases` | The own checks of the final database, one at a time |
+| `make views abstract-test` | Hand-off views and the abstract test in a scratch chip |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
-| `make clock-test` | Unit simulation of the clock roots |
-| `make four-state` | Four-state Icarus simulation after reset |
+| `make clock-test four-state` | Unit simulation of the clock roots, four-state simulation after reset |
 
-`build/` holds every result and is never committed.
+`FLOW=DIR` builds and checks another folder; `signoff run ... -D flow=DIR` judges it. `build/`
+holds every result and is never committed.

@@ -134,11 +134,14 @@ finish: $(FLOW)/6_final.odb
 # Checks
 # ============================================================================
 
-# CI places the design up to global placement, then stops on an unconstrained
-# endpoint, an unmatched constraint, an illegal macro or an unconnected supply.
-ci-place: $(FLOW)/3_1_global.odb
-	CHECK_ODB=$(FLOW)/3_1_global.odb $(OPENROAD) flow/ci_checks.tcl
-	$(MAKE) check-floorplan CHECK_ODB=$(FLOW)/3_1_global.odb
+# CI places the design and stitches its chains, then stops on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro, an
+# unconnected supply or a broken floorplan or scan rule. The rules judge the
+# legal placement, since global placement may leave a cell centre just
+# inside the notch's corner.
+ci-place: $(FLOW)/3_place.odb
+	CHECK_ODB=$(FLOW)/3_place.odb $(OPENROAD) flow/ci_checks.tcl
+	$(MAKE) check-floorplan CHECK_ODB=$(FLOW)/3_place.odb
 
 CHECK_ODB ?= $(FLOW)/3_place.odb
 check-floorplan:

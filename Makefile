@@ -120,7 +120,9 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.gds: $(FLOW)/6_final.sha
 
 # The ECO works on the routed database in one mode's constraints and writes
 # 5_3_eco.odb, which finish.tcl then fills (FINISH_INPUT). It is run by hand
-# when needed and is not part of the chain above.
+# when needed and is not part of the chain above. ECO_HOLD_MARGIN sets its
+# hold margin, and ECO_REROUTE_NETS names nets whose pins the router reports
+# without access (DRT-1231), so that their wires are drawn again too.
 ECO_SDC ?= constraints/flow.sdc
 eco: $(FLOW)/5_2_route.odb
 	$(call run_stage,5_3_eco,ECO_SDC=$(ECO_SDC) $(OPENROAD) flow/eco.tcl)

@@ -32,8 +32,16 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $flow_dir/${name}_before.spef
+    # Extraction rewrites every wire it reads and drops the router's patches,
+    # after which the detailed router reports markers by the million. The
+    # input is therefore extracted in a session of its own.
+    set extract [open $flow_dir/${name}_extract.tcl w]
+    puts $extract "read_db $input"
+    puts $extract "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+    puts $extract "write_spef $flow_dir/${name}_before.spef"
+    close $extract
+    exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+        $flow_dir/${name}_extract.tcl >@ stdout 2>@ stderr
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_dir/${name}_before.spef
     }
@@ -80,12 +88,12 @@ set_cell_choice
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
+    set instance [$inst getName]
+    if {![dict exists $masters $instance]} {
         incr changed
         continue
     }
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict get $masters $instance] ne [[$inst getMaster] getName]} {
         incr changed
         continue
     }
@@ -105,11 +113,17 @@ puts $report [format "%-28s %6d" "cells added or resized" $changed]
 # router draws them again from the incremental guides
 set rerouted 0
 set places_after [pin_places]
-dict for {name pins} $places_after {
-    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $pins} {
+
+# The router can stop on a pin of an untouched net that it finds without
+# access (DRT-1231). ECO_REROUTE_NETS names such nets, whose wires are then
+# removed as well.
+set reroute_nets [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : {}}]
+dict for {net_name pins} $places_after {
+    if {[dict exists $places_before $net_name] && [dict get $places_before $net_name] eq $pins
+        && $net_name ni $reroute_nets} {
         continue
     }
-    set net [$block findNet $name]
+    set net [$block findNet $net_name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -124,6 +138,14 @@ global_route -end_incremental -congestion_report_file $report_dir/${name}_conges
 
 detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1
 write_db $output
+
+set markers 0
+if {[file exists $report_dir/${name}_drc.rpt]} {
+    set drc [open $report_dir/${name}_drc.rpt]
+    set markers [regexp -all {violation type} [read $drc]]
+    close $drc
+}
+puts $report [format "%-28s %6d" "router violations" $markers]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/${name}.spef

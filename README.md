@@ -70,8 +70,9 @@ Open (each stands in `signoff/pending`):
 - the four-state simulation misses an X that an `if` or `case` hides, or that shifts out early;
 - mutant 95, the carry into bits 47:36 of the cycle counter, survives: it first acts after
   2^36 core cycles;
-- the scripted ECO on a routed database (`make eco`) drew 1.6 million markers in its first
-  detailed-route pass and was stopped, so no ECO on a routed database works yet.
+- the scripted ECO on a routed database (`make eco`) works, but stops on a pin of an untouched
+  net that the router finds without access until that net is named in `ECO_REROUTE_NETS`, and
+  takes about 24 minutes; none was needed for the signed-off database.
 
 Known weaknesses:
 - DRC runs on sampled windows (65 of 324) and the kit has no LVS deck, so LVS traces metal and

@@ -84,10 +84,32 @@ a square of 170.64 um (29,118.0 um2), the core 168.48 um, and the L measures 21,
 notch being the upper-right quarter. Later RTL changes need a reason from a report, a review
 finding or a failing test.
 
-5. Not checked
+5. ECO trial
+============
+
+The ECO of ``flow/eco.tcl`` was tried on this database's routed stage in capture mode with a
+hold margin of 11 ps, where it added 32 hold buffers and routed 64 nets again. Two faults of the
+first ECO stage were found on the way. The extraction of the input in the ECO's own session
+rewrote every wire and dropped the router's patches (86,173 RECT patches to none), which gave
+the 1.6 million markers; the input is now extracted in a session of its own. The router then
+stopped on ``DRT-1231`` at the SE pin of a flip-flop on the untouched scan-enable net
+``net3872``, and ran clean once that net's wire was removed too (``ECO_REROUTE_NETS``).
+
+.. code-block:: text
+
+   before   slow   setup WNS    405.0 ps   hold WNS   10.6 ps   (capture)
+   after    slow   setup WNS    405.0 ps   hold WNS   24.8 ps
+   after    fast   setup WNS    463.5 ps   hold WNS   11.0 ps
+   detailed route: 70 markers after pass 0, 0 after pass 1, about 24 minutes on 6 threads
+
+The signed-off database needed no ECO, so this result was not carried into it.
+
+6. Not checked
 ==============
 
+- The ECO needs the nets that the router finds without pin access to be named by hand.
+
 - The grade-switch gate-level simulation ran on the first routed database only.
-- The scripted ECO on a routed database does not work yet; none was needed here.
+- No ECO was applied to the signed-off database.
 - DRC judged 65 sampled windows of the die's 324 and left 23,431 markers of 16 rules that stock
   blocks also break unjudged; the kit has no LVS deck, so LVS traced metal and vias to the cells' pins.

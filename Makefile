@@ -24,7 +24,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget clean-flow FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow FORCE
 
 all: place
 
@@ -205,6 +205,10 @@ check-cases: $(FLOW)/6_final.odb
 	FIGURES_ODB=$(FLOW)/6_final.odb FIGURES_UNBUILT_ODB=$(FLOW)/3_place.odb bash tests/cases/figures_must_fail.sh
 	CAPTURE_ODB=$(FLOW)/6_final.odb bash tests/cases/capture_must_fail.sh
 	! IR_BUDGET_PCT=0.5 python3 scripts/ir_budget.py $(SIGNOFF_REPORT)
+
+# Grade switches and shift entries on the routed netlist with SS delays
+grade-switch: $(FLOW)/6_final.odb
+	NETLIST=$(FLOW)/6_final.v ODB=$(FLOW)/6_final.odb SPEF=$(FLOW)/6_final.spef bash tests/grade_switch/run.sh
 
 # Hold buffers on crossing paths after the last hold repair
 hold-crossings: $(FLOW)/6_final.odb

@@ -28,7 +28,8 @@ No.  Failing case                          Severity  Fix                        
      ``phy_a`` high phase passes a                   glitch-free ``core`` mux, the ``fabric``     sweep over 10 phases both ways; grade-switch
      150 ps pulse through a plain                    root has a two-source mux, and the tester    gate-level simulation, shortest ``core``
                                                                                                   phase 528.8 ps on the first routed
-                                                                                                  database (*open* on the signed-off one)
+                                                                                                  database (*open*: the run fails on row
+                                                                                                  8's fault)
      test mux                                        runs ``clk_scan`` while ``test_mode``
                                                      changes
 2    Without chip select, deselect         high      ``ca_cs_n[3:0]`` frames commands; parity     Bench run ``test=parity``
@@ -52,8 +53,10 @@ No.  Failing case                          Severity  Fix                        
      stops them, and AHB accesses                    assert at once and release on their own      several phases; bench run ``test=resets``
      complete OKAY during core reset                 clock; ERROR until the release crosses
                                                      back; minimum lengths
-8    A grade switch with reads in          medium    The request passes to the mux only while     Bench run ``test=switch``;
-     flight loses half-bursts                        idle; ``seq_idle``; latencies follow the     grade-switch gate-level simulation (*open*)
+8    A grade switch with reads in          medium    The request passes to the mux only while     Bench run ``test=switch``; grade-switch
+     flight loses half-bursts                        idle; ``seq_idle``; latencies follow the     gate-level simulation, failing with SS
+                                                                                                  delays: the switch asserts
+                                                                                                  ``core_reset`` (*open*)
                                                      enabled side
 9    Insertion delay has almost no         medium    Three-source mux (root about 70 ps), no      Insertion per stage from both PHY pins at
      margin at 420 ps                                gate on port registers, trunks on M5 to M7   SS on the first clock tree (run record

@@ -10,10 +10,12 @@ modes (`ddr7200`, `ddr4800`, `shift`) on one L-shaped layout. The tester places 
 
 ![Routed aktau_rcd](runs/routed.png)
 
-**Status: signed off.** The whole `signoff` run of the fourth routed database ended with
-SIGNOFF PASS in all three modes at SS, TT and FF. The RTL is frozen at commit `a48b3bc`. The
-project's own checks pass, except the grade-switch gate-level simulation, which has run only on
-the first routed database. Four own items stay open (see "Closed and open").
+**Status: SIGNOFF PASS, with a known functional fault open.** The whole `signoff` run of the
+fourth routed database ended with SIGNOFF PASS in all three modes at SS, TT and FF, and the RTL
+was frozen at commit `a48b3bc`. The project's own grade-switch gate-level simulation, with SS
+delays, then found that a grade switch asserts the core reset for about two cycles, losing
+half-bursts and clearing the counters. The fault is in the RTL of the clock roots and is not
+fixed yet, so the block is not ready for hand-off (see "Closed and open").
 
 ## Targets and results
 
@@ -64,9 +66,14 @@ Closed:
   hand-off views with the abstract test in a scratch chip.
 
 Open (each stands in `signoff/pending`):
-- the grade-switch gate-level simulation has run only on the first routed database, where it
-  found no phase under 500 ps at either root (shortest 528.8 ps) and no lost or repeated
-  half-burst; it has no make target yet;
+- **grade switch resets core** (`make grade-switch`, first routed database, SS delays):
+  `u_core_reset_sync` samples the running flags on every `core` edge, and between the last edge
+  of the old source and the first of the new one it sees none running, so `core_reset` asserts
+  for about two cycles. Of 120 read half-bursts 96 reach the pins, counters are cleared and the
+  mux falls back to `phy_a`. Zero-delay simulation, the bench and `signoff` gatesim do not show
+  it. Both roots stay clean (shortest phase 528.8 ps). With the scan source's running flag held
+  set, the same run passes. The fix belongs in the RTL of the clock roots, after which the flow
+  and the sign-off must run again;
 - the four-state simulation misses an X that an `if` or `case` hides, or that shifts out early;
 - mutant 95, the carry into bits 47:36 of the cycle counter, survives: it first acts after
   2^36 core cycles;
@@ -93,7 +100,7 @@ Icarus Verilog 13 and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts a
 | `make signoff` | Every stage to GDS, the whole `signoff` run, then every own check (`scripts/own_checks.sh`) |
 | `make place` | Synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/flow/` |
 | `make cts route finish` | Clock tree, hold of the test modes, routing and GDS |
-| `make scan-shift hold-crossings figures capture-timing ir-budget check-cases` | The own checks of the final database, one at a time |
+| `make scan-shift hold-crossings figures capture-timing ir-budget check-cases grade-switch` | The own checks of the final database, one at a time |
 | `make views abstract-test` | Hand-off views and the abstract test in a scratch chip |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
 | `make clock-test four-state` | Unit simulation of the clock roots, four-state simulation after reset |

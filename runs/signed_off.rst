@@ -70,7 +70,8 @@ check-cases         pass    every planted bad input fails its check
 abstract-test       pass    views of this database, stand-in PHY in the notch routed and timed
 four-state          pass    no control output unknown after reset (blind spot listed)
 clock-test          pass    after commit ``f07e5e6``
-grade-switch        not run on this database (see the pending list)
+grade-switch        fail    run on the first routed database only: each grade switch asserts
+                            ``core_reset`` for about two cycles (see the pending list)
 ==================  ======  =====================================================================
 
 4. RTL freeze
@@ -109,7 +110,9 @@ The signed-off database needed no ECO, so this result was not carried into it.
 
 - The ECO needs the nets that the router finds without pin access to be named by hand.
 
-- The grade-switch gate-level simulation ran on the first routed database only.
+- The grade-switch gate-level simulation ran on the first routed database only, and failed
+  there on a fault of the clock roots' RTL that the sign-off run cannot see: a grade switch
+  asserts ``core_reset``. The fault applies to this database too, since the RTL is the same.
 - No ECO was applied to the signed-off database.
 - DRC judged 65 sampled windows of the die's 324 and left 23,431 markers of 16 rules that stock
   blocks also break unjudged; the kit has no LVS deck, so LVS traced metal and vias to the cells' pins.

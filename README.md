@@ -22,14 +22,16 @@ fixed yet, so the block is not ready for hand-off (see "Closed and open").
 The table gives each target of the specification against the signed-off database, which the
 flow of commit `da222f3` built with `make finish FLOW=build/flow4` and which was signed off from
 commit `1e31b36` (run record `runs/signed_off.rst`, figures in `runs/signoff.csv`). "Own check"
-names the project's script that measures a figure the command does not.
+names the project's script that measures a figure the command does not. The two grade-switch
+rows come from the first routed database (`runs/first_routed.rst`); its clock-root RTL is the
+same as the signed-off one's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, DDR5-7200 | at least 288 Gb/s | 288.03 Gb/s | `signoff` bench, `test=workload` |
 | Throughput, DDR5-4800 | at least 192 Gb/s | 192.08 Gb/s | `signoff` bench, `test=workload` |
 | Placed instances | about 48,000 | 51,569 cells (41,861 after synthesis) | `signoff` placement |
-| Utilization of the L at the start | 53% | 52.3% at the floorplan, 58.3% signed off | own check `make figures` |
+| Utilization of the L at the start | 53% | 52.3% at the floorplan, 58.3% signed off | floorplan report, own check `make figures` |
 | SLVT share of cells | at most 32% | 8.5% | own check `make figures` |
 | Setup, `ddr7200` / `ddr4800` at SS | 0 | +74.5 / +335.1 ps | `signoff` slack |
 | Hold, every mode, SS / FF | 0 | +8.8 / +6.6 ps | `signoff` slack |
@@ -46,6 +48,8 @@ names the project's script that measures a figure the command does not.
 | Scan chains | 32 core chains within 10%, fabric alone | 311 to 312, fabric 100 | own check `make scan-shift` |
 | Parity decision | cycle after the CA input register | yes | bench `test=parity` |
 | Write-leveling latency | at most 5 cycles | 3 cycles | bench `test=leveling` |
+| Core phases at both roots across grade switches and shift | at least 500 ps | 528.8 ps | own check `make grade-switch`, first routed database |
+| No lost or repeated half-burst across grade switches, gate level | none lost | **96 of 120 reads reach the pins: FAIL** | own check `make grade-switch`, first routed database (flow of commit `0149dd4`, RTL of `de586e5`) |
 
 The design is flat, so timing has no second level to join.
 

@@ -23,8 +23,8 @@ The table gives each target of the specification against the signed-off database
 flow of commit `da222f3` built with `make finish FLOW=build/flow4` and which was signed off from
 commit `1e31b36` (run record `runs/signed_off.rst`, figures in `runs/signoff.csv`). "Own check"
 names the project's script that measures a figure the command does not. The two grade-switch
-rows come from the first routed database (`runs/first_routed.rst`); its clock-root RTL is the
-same as the signed-off one's.
+rows come from the first routed database (`runs/first_routed.rst`); its core reset synchronizer is the
+same in the signed-off RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

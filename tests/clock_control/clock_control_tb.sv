@@ -4,6 +4,10 @@
 
 `timescale 1ps/100fs
 
+`ifndef TREE_INSERTION
+`define TREE_INSERTION 0
+`endif
+
 module clock_control_tb;
 
     // ========================================================================
@@ -230,6 +234,17 @@ module clock_control_tb;
             fail("core_reset_in_fabric changed between fabric edges");
     end
 
+    // Once released, a root's reset is asserted only by its pin
+    always @(posedge core_reset) begin
+        if (checking && rst_core_n === 1'b1)
+            fail("core_reset asserted without rst_core_n");
+    end
+
+    always @(posedge fabric_reset) begin
+        if (checking && rst_fabric_n === 1'b1)
+            fail("fabric_reset asserted without rst_fabric_n");
+    end
+
     // ========================================================================
     // Helpers
     // ========================================================================
@@ -391,7 +406,7 @@ module clock_control_tb;
 
     initial begin
         #(1.0);
-        $display("seed %0d", seed);
+        $display("seed %0d, tree insertion %0d ps", seed, `TREE_INSERTION);
 
         // Power-up from a random state of the mux flip-flops
         void'($urandom(seed));

@@ -10,26 +10,58 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 work=${WORK_DIR:-$root/build/clock_control}
 seed=${SEED:-1}
 
+# Insertion of the clock tree after each root join, in ps. The routed tree
+# has about 330 ps at SS, and the mux flip-flops sit near the roots, so the
+# reset and running synchronizers sample their flags that much late.
+insertions=${TREE_INSERTIONS:-0 150 330 450}
+
 mkdir -p "$work"
 
-# Icarus prints "sorry" for the kit models' ifnone edge paths, which only
-# carry zero delays here.
-if ! iverilog -g2012 -o "$work/clock_control_tb.vvp" \
-        "$root/tests/clock_control/clock_control_tb.sv" \
-        "$rtl/clock_control.sv" "$rtl/clock_gate.sv" \
-        "$rtl/clock_mux_cell.sv" "$rtl/synchronizer.sv" \
-        "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-        "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
-        >"$work/build.log" 2>&1; then
-    cat "$work/build.log"
-    echo "FAIL clock_control: build"
+# The join cells are modelled with the tree delay, so the kit's own models
+# of those two cells are left out of a run-time copy.
+awk '/^module (OR3x1|OR2x2)_ASAP7_75t_R/ { skip = 1 }
+     !skip { print }
+     skip && /^endmodule/ { skip = 0 }' \
+    "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" >"$work/simple_cells.v"
+if grep -q "^module OR3x1_ASAP7_75t_R\|^module OR2x2_ASAP7_75t_R" "$work/simple_cells.v" ||
+   ! grep -q "^module AND2x2_ASAP7_75t_R" "$work/simple_cells.v"; then
+    echo "FAIL clock_control: kit model copy"
     exit 1
 fi
 
-vvp -n "$work/clock_control_tb.vvp" +seed="$seed" | tee "$work/run.log"
+status=0
+for insertion in $insertions; do
+    run=$work/tree_$insertion
 
-if grep -q "^PASS clock_control" "$work/run.log" && ! grep -q "^ERROR" "$work/run.log"; then
-    exit 0
+    mkdir -p "$run"
+
+    # Icarus prints "sorry" for the kit models' ifnone edge paths, which only
+    # carry zero delays here.
+    if ! iverilog -g2012 -DTREE_INSERTION="$insertion" -o "$run/clock_control_tb.vvp" \
+            "$root/tests/clock_control/clock_control_tb.sv" \
+            "$rtl/clock_control.sv" "$rtl/clock_gate.sv" \
+            "$rtl/clock_mux_cell.sv" "$rtl/synchronizer.sv" \
+            "$root/tests/clock_control/tree_join.v" \
+            "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+            "$work/simple_cells.v" \
+            >"$run/build.log" 2>&1; then
+        cat "$run/build.log"
+        echo "FAIL clock_control: build, tree insertion $insertion ps"
+        status=1
+        continue
+    fi
+
+    vvp -n "$run/clock_control_tb.vvp" +seed="$seed" | tee "$run/run.log"
+
+    if ! grep -q "^PASS clock_control" "$run/run.log" || grep -q "^ERROR" "$run/run.log"; then
+        grep -q "^FAIL clock_control" "$run/run.log" || echo "FAIL clock_control: no result"
+        status=1
+    fi
+done
+
+if [ "$status" -eq 0 ]; then
+    echo "PASS clock_control: tree insertions $insertions ps"
+else
+    echo "FAIL clock_control: tree insertions $insertions ps"
 fi
-grep -q "^FAIL clock_control" "$work/run.log" || echo "FAIL clock_control: no result"
-exit 1
+exit "$status"

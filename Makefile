@@ -5,7 +5,7 @@
 TOP            := aktau_rcd
 NUM_CORES      ?= 8
 VT_LIST        ?= LVT RVT SLVT
-UTILIZATION    ?= 0.53
+DIE_SIDE       ?= 170.64
 GATE_MIN_FLOPS ?= 8
 PLACE_DENSITY  ?= 0.60
 TOP_PARAMS     ?=
@@ -16,7 +16,7 @@ RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 SDC_FILE      ?= constraints/flow.sdc
 SDC_INPUTS    := $(SDC_FILE) $(wildcard constraints/*.tcl)
 
-export TOP NUM_CORES VT_LIST UTILIZATION GATE_MIN_FLOPS PLACE_DENSITY TOP_PARAMS
+export TOP NUM_CORES VT_LIST DIE_SIDE GATE_MIN_FLOPS PLACE_DENSITY TOP_PARAMS
 export PLATFORM_DIR RTL_FILES SDC_FILE
 export FLOW_DIR := $(FLOW)
 
@@ -66,7 +66,7 @@ $(eval $(call stamp,2_1_scan,$(FLOW)/1_synth.v flow/scan.tcl flow/setup.tcl,$(VT
 $(FLOW)/2_1_scan.odb: $(FLOW)/2_1_scan.sha
 	$(call run_stage,2_1_scan,$(OPENROAD) flow/scan.tcl)
 
-$(eval $(call stamp,2_floorplan,$(FLOW)/2_1_scan.odb flow/floorplan.tcl flow/power.tcl flow/setup.tcl flow/pin_order.txt,$(UTILIZATION)))
+$(eval $(call stamp,2_floorplan,$(FLOW)/2_1_scan.odb flow/floorplan.tcl flow/power.tcl flow/setup.tcl flow/pin_order.txt,$(DIE_SIDE)))
 $(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.sha
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 

@@ -20,9 +20,9 @@ proc snap {value step} {
 # Outline
 # ============================================================================
 
-# Standard cells and macros fill UTILIZATION of the L. The die is the square
-# bounding box, on a 2.16 um grid so that half the die falls on the row,
-# site and M4/M5 track grids at once.
+# The outline is frozen: a square die of DIE_SIDE whose upper-right quarter
+# is the notch. The side lies on a 2.16 um grid so that half the die falls
+# on the row, site and M4/M5 track grids at once.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,9 +34,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set grid   2.16
-set side   [snap [expr {sqrt($l_area * 4.0 / 3.0)}] $grid]
+set grid 2.16
+set side $::env(DIE_SIDE)
+if {abs($side / $grid - round($side / $grid)) > 1e-6} {
+    error "DIE_SIDE $side um is not on the $grid um grid"
+}
 set half   [expr {$side / 2.0}]
 
 # The core stands 1.08 um (4 rows) inside the L, so that the outer rails get
@@ -350,7 +352,7 @@ set report [open $report_dir/floorplan.txt w]
 puts $report [format "%-28s %10.1f um2" "standard cells" $cell_area]
 puts $report [format "%-28s %10.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %10.1f um2" "L area" [expr {3.0 * $half * $half}]]
-puts $report [format "%-28s %10.1f %%" "utilization of the L" [expr {100.0 * ($cell_area + $macro_area) / (3.0 * $half * $half)}]]
+puts $report [format "%-28s %10.1f %%   (specification 53 %%)" "starting utilization of L" [expr {100.0 * ($cell_area + $macro_area) / (3.0 * $half * $half)}]]
 puts $report [format "%-28s %10.2f um" "die side" $side]
 puts $report [format "%-28s %10.2f um" "bottom band" $band]
 puts $report [format "%-28s %10.1f um2" "nibble slices" $slice_area]

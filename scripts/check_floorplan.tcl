@@ -6,10 +6,10 @@
 # Targets
 # ============================================================================
 
-# The die side is rounded up to a 2.16 um grid, which takes at most 2 x 2.16
-# um from a side of about 170 um, so the L's utilization lands between 53%
-# and 53% x (1 - 0.025). The lower bound leaves 0.2 points more for a smaller
-# outline.
+# The outline was frozen with the RTL at a square of 170.64 um. The
+# starting utilization of the L is then set by the synthesized cell area,
+# and may fall up to 1.5 points below the specification's 53%.
+set frozen_side        170.64
 set target_utilization 53.0
 set utilization_floor  51.5
 set top_routing_level  7
@@ -57,6 +57,8 @@ set notch [list [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}] [$die xMax] [$
 rule "die is square at the origin" \
     [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [$die yMax]}] \
     [format "%.2f x %.2f um" $side [um [$die yMax]]]
+rule "die is the frozen outline" [expr {abs($side - $frozen_side) < 1e-6}] \
+    [format "%.2f um against %.2f um" $side $frozen_side]
 
 set core [$block getCoreAreaPolygon]
 rule "core area is a polygon, not the die" [expr {![$core isRect]}] ""
@@ -81,12 +83,12 @@ if {$start_property eq "NULL"} {
     set start_utilization [expr {100.0 * ($start_area + $macro_area) / $l_area}]
     rule "starting utilization of the L" \
         [expr {$start_utilization >= $utilization_floor && $start_utilization <= $target_utilization + 0.05}] \
-        [format "%.2f %% (%.0f um2 cells, %.0f um2 macros, %.0f um2 L)" \
-            $start_utilization $start_area $macro_area $l_area]
+        [format "%.2f %% against %.0f %% (%.0f um2 cells, %.0f um2 macros, %.0f um2 L)" \
+            $start_utilization $target_utilization $start_area $macro_area $l_area]
 }
-if {[info exists ::env(UTILIZATION)]} {
-    rule "flow setting UTILIZATION" [expr {abs($::env(UTILIZATION) * 100.0 - $target_utilization) < 1e-6}] \
-        $::env(UTILIZATION)
+if {[info exists ::env(DIE_SIDE)]} {
+    rule "flow setting DIE_SIDE" [expr {abs($::env(DIE_SIDE) - $frozen_side) < 1e-6}] \
+        "$::env(DIE_SIDE) um"
 }
 rule "present utilization of the L (report)" 1 \
     [format "%.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]

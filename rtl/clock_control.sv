@@ -196,14 +196,29 @@ module clock_control (
         .data_out (core_running_seen)
     );
 
-    // Held until a source runs again after the reset
+    // The running flags may only release the reset. At a change of source
+    // the sample on the old source's last edge can already show it stopped,
+    // so once a source has been seen running, the release is held until
+    // the pin asserts again.
+    logic core_release;
+
+    synchronizer #(
+        .STAGES      (1),
+        .ASYNC_RESET (1'b1)
+    ) u_core_release (
+        .clock    (core_clock),
+        .reset    (!rst_core_n),
+        .data_in  (core_release | (|core_running_seen)),
+        .data_out (core_release)
+    );
+
     synchronizer #(
         .ASYNC_RESET (1'b1),
         .RESET_VALUE (1'b1)
     ) u_core_reset_sync (
         .clock    (core_clock),
         .reset    (!rst_core_n),
-        .data_in  (!(|core_running_seen)),
+        .data_in  (!(core_release | (|core_running_seen))),
         .data_out (core_reset)
     );
 
@@ -355,13 +370,26 @@ module clock_control (
         .data_out (fabric_running_seen)
     );
 
+    // Released once, as at the core root
+    logic fabric_release;
+
+    synchronizer #(
+        .STAGES      (1),
+        .ASYNC_RESET (1'b1)
+    ) u_fabric_release (
+        .clock    (fabric_clock),
+        .reset    (!rst_fabric_n),
+        .data_in  (fabric_release | (|fabric_running_seen)),
+        .data_out (fabric_release)
+    );
+
     synchronizer #(
         .ASYNC_RESET (1'b1),
         .RESET_VALUE (1'b1)
     ) u_fabric_reset_sync (
         .clock    (fabric_clock),
         .reset    (!rst_fabric_n),
-        .data_in  (!(|fabric_running_seen)),
+        .data_in  (!(fabric_release | (|fabric_running_seen))),
         .data_out (fabric_reset)
     );
 

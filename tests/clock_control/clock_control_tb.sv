@@ -234,6 +234,14 @@ module clock_control_tb;
             fail("core_reset_in_fabric changed between fabric edges");
     end
 
+    // grade_active moves once for each switch between the PHY sources
+    int grade_active_changes = 0;
+
+    always @(grade_active) begin
+        if (checking)
+            grade_active_changes++;
+    end
+
     // Once released, a root's reset is asserted only by its pin
     always @(posedge core_reset) begin
         if (checking && rst_core_n === 1'b1)
@@ -295,6 +303,15 @@ module clock_control_tb;
             fail($sformatf("%s: fabric not running from source %0d", step, source));
         else if (fabric_reset !== 1'b0)
             fail($sformatf("%s: fabric_reset still asserted", step));
+    endtask
+
+    // A reset that meets a shift entry is released on scan edges
+    task automatic wait_release();
+        realtime limit;
+
+        limit = $realtime + SWITCH_TIMEOUT;
+        while ((core_reset !== 1'b0 || fabric_reset !== 1'b0) && $realtime < limit)
+            #(100.0);
     endtask
 
     function automatic int grade_source(input bit grade);
@@ -441,12 +458,19 @@ module clock_control_tb;
 
         // Grade switches, both ways, at every phase
         for (int phase = 0; phase < PHASES; phase++) begin
+            int changes;
+
             align(SOURCE_PHY_A, phase);
+            changes = grade_active_changes;
             grade_request = 1'b1;
             expect_core(SOURCE_PHY_B, $sformatf("grade to phy_b, phase %0d", phase));
             align(SOURCE_PHY_B, phase);
             grade_request = 1'b0;
             expect_core(SOURCE_PHY_A, $sformatf("grade to phy_a, phase %0d", phase));
+            checks++;
+            if (grade_active_changes - changes != 2)
+                fail($sformatf("grade_active changed %0d times in two switches, phase %0d",
+                               grade_active_changes - changes, phase));
         end
 
         // Entering and leaving shift from each grade, at every phase of the
@@ -567,6 +591,59 @@ module clock_control_tb;
             join
             expect_core(grade_source(grade[0]), "after reset with clk_scan stopped");
             expect_fabric(SOURCE_FABRIC, "after reset with clk_scan stopped");
+        end
+
+        // test_mode rising while the roots restart after a reset. The
+        // running flags are then seen for only a cycle or two before the
+        // source changes, and the release must not be undone.
+        scan_running = 1'b1;
+        for (int grade = 0; grade < 2; grade++) begin
+            for (int step = 0; step < 30; step++) begin
+                grade_request = grade[0];
+                test_mode = 1'b0;
+                expect_core(grade_source(grade[0]), "grade before a reset and shift entry");
+                rst_core_n = 1'b0;
+                #(CORE_RESET_MIN);
+                rst_core_n = 1'b1;
+                #(400.0 * step);
+                test_mode = 1'b1;
+                wait_release();
+                expect_core(SOURCE_SCAN, $sformatf("shift entry %0.1f ns after core reset, grade %0d", 0.4 * step, grade));
+                test_mode = 1'b0;
+                expect_core(grade_source(grade[0]), "shift exit after core reset");
+            end
+        end
+
+        for (int step = 0; step < 40; step++) begin
+            grade_request = 1'b0;
+            test_mode = 1'b0;
+            expect_fabric(SOURCE_FABRIC, "fabric before a reset and shift entry");
+            rst_fabric_n = 1'b0;
+            #(FABRIC_RESET_MIN);
+            rst_fabric_n = 1'b1;
+            #(1000.0 * step);
+            test_mode = 1'b1;
+            wait_release();
+            expect_fabric(SOURCE_SCAN, $sformatf("shift entry %0d ns after fabric reset", step));
+            test_mode = 1'b0;
+            expect_fabric(SOURCE_FABRIC, "shift exit after fabric reset");
+        end
+
+        // Resets shorter than the minimum must still be released, once
+        for (int length = 0; length < 8; length++) begin
+            for (int grade = 0; grade < 2; grade++) begin
+                grade_request = grade[0];
+                expect_core(grade_source(grade[0]), "grade before a short reset");
+                align(grade_source(grade[0]), length);
+                rst_core_n = 1'b0;
+                rst_fabric_n = 1'b0;
+                #(300.0 + 1500.0 * length);
+                rst_core_n = 1'b1;
+                rst_fabric_n = 1'b1;
+                wait_release();
+                expect_core(grade_source(grade[0]), $sformatf("after a reset of %0d ps, grade %0d", 300 + 1500 * length, grade));
+                expect_fabric(SOURCE_FABRIC, "after a short reset");
+            end
         end
 
         // Result

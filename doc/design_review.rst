@@ -11,8 +11,9 @@ aktau-rcd plan review
 
 The plan was reviewed before design work against the requirements alone, by working concrete
 cases through it. A second set of cases was worked later against the plan and the
-specification. Each finding below was shown with a failing case, and the plan or the
-specification was changed before the affected unit was written. The last column names the test
+specification. Each finding of those two reviews was shown with a failing case, and the plan or
+the specification was changed before the affected unit was written. A third review, of the clock
+roots after the RTL freeze, is in section 4. The last column names the test
 or run that covers the finding. A test marked *open* does not exist yet or does not pass yet,
 and stands in the project's pending list.
 
@@ -107,4 +108,60 @@ No.  Failing case                          Severity  Fix                        
      timed in no mode                                crossing exceptions, with hold repair on     (``make capture-timing``), failing by
                                                      the crossings                                155.8 ps on the first routed database;
                                                                                                   capture hold repair before routing
+===  ====================================  ========  ===========================================  ==========================================
+
+4. Clock-root review
+====================
+
+The timed grade-switch simulation of the routed netlist showed ``core_reset`` asserted at every
+grade switch. The fix was reviewed against the requirements and the plan before the RTL was
+changed, with these cases: a switch both ways with traffic on each side, a switch request during
+each reset, ``rst_core_n`` in each cycle of a switch, shift entry and exit right after a switch,
+power-up from a random state, and every flag sampled across a change of source with 150 to
+450 ps of tree insertion. A request during either reset and a reset in any cycle of a switch
+showed no fault beyond those below, which are listed with their severity.
+
+===  ====================================  ========  ===========================================  ==========================================
+No.  Failing case                          Severity  Fix                                          Covered by
+===  ====================================  ========  ===========================================  ==========================================
+19   With the tree's insertion, the        high      A one-flop release, set by the first         Clock-control unit simulation at tree
+     running synchronizer sees no                    running flag seen after the pin and          insertions of 0, 150, 330 and 450 ps
+     source running on the old                       cleared only by the pin, gates each root's   (1,213 errors on the old RTL at 330 ps);
+     source's last edge, so every                    reset synchronizer                           grade-switch gate-level simulation
+     switch and shift entry or exit                                                               (``make grade-switch``)
+     asserts the root's reset, which
+     clears ``grade_select`` and
+     restarts the switch in a loop
+20   With the reset fed back alone,        medium    The release flop holds, so the release is    Clock-control unit simulation, shift
+     ``test_mode`` rising 2.4 to                     monotone                                     entry 0 to 11.6 ns after a core reset
+     4.2 ns after ``rst_core_n``                                                                  and 0 to 39 ns after a fabric reset
+     (9.5 to 14.5 ns after                                                                        (12 errors with the plain feedback)
+     ``rst_fabric_n``) gives a
+     1-0-1 reset
+21   ``grade_active`` falls one            medium    The plan gives one or two cycles; no CA      Clock-control unit simulation, one
+     ``core`` cycle after the                        is sent until ``seq_grade_ack`` follows      ``grade_active`` change per switch at
+     restart on ``phy_a`` at gate                                                                 every insertion; bench run
+     level, against two in the plan                                                               ``test=switch``
+22   A reset pin falling inside the        low       The plan names the exception; the gate       Not simulated: the unit models do not
+     capture window of an opening                    closes after its four edges in reset         capture inside a setup window
+     enable flop can open the gate
+     in reset
+23   At power-up with both PHY             low       The plan states that only logic in reset     Not covered: the unit simulation arms
+     enables waking up at 1, two                     sees them, with four whole edges after the   its pulse checks after the power-up reset
+     gates are open at once and                      restart
+     ``core`` shows 40 to 205 ps
+     phases in reset
+24   One reset alone at power-up,          medium    Both resets are asserted together at         Integration notes, section 4; the bench
+     with ``clk_scan`` stopped,                      power-up                                     and the random-start runs assert both
+     leaves the other root stopped
+     and uncleared
+25   Leaving shift resets nothing, so      medium    The tester asserts both resets after a       Grade-switch gate-level simulation: even
+     the scanned ``grade_select``                    shift that scanned data, and drops           steps scan and reset, odd steps capture
+     picks the grade                                 ``scan_en`` before ``test_mode``             only and return to the held grade
+26   ``core_source_running`` of the        low       None; such a pulse is below the minimum      Clock-control unit simulation, resets
+     stopped ``scan`` source can                     length                                       of 0.3 to 10.8 ns released once
+     wake up at 1, so after a pulse
+     shorter than the minimum the
+     release can come before the
+     restart
 ===  ====================================  ========  ===========================================  ==========================================

@@ -206,10 +206,14 @@ Otherwise ``grade_select`` 1 selects ``phy_b`` and 0 selects ``phy_a``, and the 
 ``core`` is in reset. A source opens its gate only after it has seen every other source off in two
 successive cycles of its own clock. A source counts as off when its enable and the copy of the
 enable taken on its falling edge are both low, because the ICG passes the high phase in which the
-enable falls. ``core`` therefore shows only whole phases of one source (no phase under 555 ps).
+enable falls. ``core`` therefore shows only whole phases of one source (no phase under 555 ps
+once the power-up reset has closed the gates that woke up open).
 A grade switch stops ``core`` for 6 to 10 ns. Entering shift stops it for 41 to 51 ns, since
-``clk_scan`` is slow, and leaving shift for 14.5 to 18.3 ns (bench run ``test=switch``). ``grade_active`` is 1 while ``phy_b`` drives ``core`` and follows the mux two ``core``
-cycles after the restart. ``grade_select`` and ``test_mode`` must not change again until the
+``clk_scan`` is slow, and leaving shift for 14.5 to 18.3 ns (bench run ``test=switch``).
+``core_reset`` and ``fabric_reset`` stay low through every switch and through shift entry and
+exit. ``grade_active`` is 1 while ``phy_b`` drives ``core`` and follows the mux one or two ``core``
+cycles after the restart. Its running flag is sampled on ``core`` after the tree, so the fall
+from ``phy_b`` to ``phy_a`` can already be seen on the last ``phy_b`` edge. ``grade_select`` and ``test_mode`` must not change again until the
 switch is complete. The tester runs ``clk_scan`` while ``test_mode`` changes and holds both
 resets high while ``test_mode`` is 1. Outside test mode ``clk_scan`` may be stopped low. The mux
 flip-flops are not scanned. The ``fabric`` root after its mux is timed as the clock
@@ -237,9 +241,15 @@ synchronously. A reset pin asserts its reset synchronizers at once, and each is 
 flip-flops on its own clock. ``core_reset`` is asserted when ``rst_core_n`` falls. The PHY source
 that drives ``core`` keeps running for five more of its own edges, so ``core`` logic sees at least
 four edges in reset, and then closes its gate through its own flip-flops. The ``scan`` gates close
-at once. A reset never opens a gate. After ``rst_core_n`` rises the mux restarts on ``phy_a``
-(``scan`` in test mode), and ``core_reset`` is released on the fourth ``core`` edge after the
-restart, 8 to 9 ns after the pin. ``core_reset_in_fabric`` follows ``core_reset`` through two
+at once. A reset never opens a gate, except where the pin falls inside the capture window of a
+source's enable flip-flop as it opens. That gate then closes after its four edges in reset. After
+``rst_core_n`` rises the mux restarts on ``phy_a`` (``scan`` in test mode), and ``core_reset`` is
+released on the fourth ``core`` edge after the restart, 8 to 9 ns after the pin. The release is
+set by the first running flag that ``core`` sees after the pin, in a flip-flop that only the pin
+clears. The running flags can therefore release the reset but never assert it again. At a change
+of source the flag sample taken on the old source's last edge, after the tree insertion, may
+already show every source stopped, and a reset taken from the flags alone would fire at each
+switch. ``core_reset_in_fabric`` follows ``core_reset`` through two
 ``fabric`` flip-flops on both edges. While ``fabric_reset`` and ``core_reset`` are both 1 it is
 set at once, because with both resets from power-up the ``fabric`` root may not run before the
 ``core`` reset ends, and the port must still clear its request toggle. ``rst_fabric_n`` acts in the same way on the ``fabric`` root
@@ -268,6 +278,17 @@ Reset              Min. low     Effect
 
 A ``core`` reset also clears the decoder's held first CK, and the CK after the reset ends is
 never taken as a second CK.
+
+At power-up both resets must be asserted together. The mux flip-flops wake up at random, and a
+root whose reset is not asserted may stay stopped while ``clk_scan`` is stopped, with its logic
+never cleared. Before the gates close in the power-up reset, two ``core`` gates may be open at
+once and ``core`` may show phases under 555 ps. Only logic in reset sees them, and four whole
+edges follow the restart.
+
+Leaving shift resets neither root, so the mux returns to the grade held in the ``grade_select``
+register. After a shift that scanned data (``scan_en`` high), that register and every other
+scanned register hold scan data, and the tester asserts both resets before traffic resumes.
+``scan_en`` falls before ``test_mode`` does, so that no chain shifts on a PHY clock.
 
 7. Modes
 ========

@@ -104,7 +104,9 @@ Port                 Dir    Width  Function
 ------------------
 
 The sequencer ports are below. ``seq_grade`` is asynchronous and is synchronized into ``core``.
-The outputs are registered on ``core``.
+The outputs are registered on ``core``. ``seq_grade_ack`` follows a switch one or two ``core``
+cycles after the new PHY clock starts, and the sequencer sends no CA until it equals
+``seq_grade``. A grade switch leaves every register, counter and the fail log as they were.
 
 ===================  =====  =====  ==========================================================
 Port                 Dir    Width  Function

@@ -559,6 +559,29 @@ module grade_switch_tb;
     endtask
 
     // ========================================================================
+    // Root resets
+    // ========================================================================
+
+    // Once released, core_reset and fabric_reset are asserted only by their
+    // pins. The synchronizers' last stages hold the resets on QN.
+    int core_resets_unasked   = 0;
+    int fabric_resets_unasked = 0;
+
+    always @(posedge dut.`CORE_RESET_FLOP.QN) begin
+        if (armed && rst_core_n === 1'b1) begin
+            core_resets_unasked++;
+            fail("core_reset asserted without rst_core_n");
+        end
+    end
+
+    always @(posedge dut.`FABRIC_RESET_FLOP.QN) begin
+        if (armed && rst_fabric_n === 1'b1) begin
+            fabric_resets_unasked++;
+            fail("fabric_reset asserted without rst_fabric_n");
+        end
+    end
+
+    // ========================================================================
     // Glitch case
     // ========================================================================
 
@@ -670,6 +693,8 @@ module grade_switch_tb;
         $display("SUMMARY shift entries %0d, exits %0d, resets after shifting %0d", shift_entries,
                  shift_exits, shift_resets);
         foreach (exit_landing[i]) $display("EXIT %s", exit_landing[i]);
+        $display("RESETS core_reset asserted without its pin %0d, fabric_reset %0d", core_resets_unasked,
+                 fabric_resets_unasked);
         $display("ROOT %s", u_core_monitor.summary());
         $display("ROOT %s", u_fabric_monitor.summary());
         $display("HALF_BURSTS read issued %0d seen at pins %0d counted in READS %0d", reads_issued,

@@ -224,14 +224,17 @@ def main():
     with open(arguments.output_dir + "/macros.v", "w") as handle:
         handle.write(macro_wrappers(delays))
 
-    # Root cells, the PHY gates that the glitch case forces open and the scan
-    # source's running flag that a diagnostic case holds
+    # Root cells, the PHY gates that the glitch case forces open, the scan
+    # source's running flag that a diagnostic case holds, and the last stages
+    # of the root reset synchronizers, whose QN is the reset
     roots = {}
     for key, pattern in (("CORE_ROOT", r"u_clock_control\.u_core_join\..*u_cell$"),
                          ("FABRIC_ROOT", r"u_clock_control\.u_fabric_join\..*u_cell$"),
                          ("PHY_A_GATE", r"u_clock_control\.u_core_gate_phy_a\..*u_cell$"),
                          ("PHY_B_GATE", r"u_clock_control\.u_core_gate_phy_b\..*u_cell$"),
-                         ("SCAN_RUNNING", r"u_clock_control\.core_source_running\[2\]_reg$")):
+                         ("SCAN_RUNNING", r"u_clock_control\.core_source_running\[2\]_reg$"),
+                         ("CORE_RESET_FLOP", r"u_clock_control\.u_core_reset_sync\.lane\[0\]\.stage\[2\]\..*u_flop$"),
+                         ("FABRIC_RESET_FLOP", r"u_clock_control\.u_fabric_reset_sync\.lane\[0\]\.stage\[2\]\..*u_flop$")):
         found = [mapping[name] for name in mapping if re.match(pattern, name)]
         if len(found) != 1:
             sys.exit("root cell %s: found %d" % (key, len(found)))

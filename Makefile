@@ -8,6 +8,7 @@ VT_LIST        ?= LVT RVT SLVT
 DIE_SIDE       ?= 170.64
 GATE_MIN_FLOPS ?= 8
 PLACE_DENSITY  ?= 0.60
+SIGNOFF_ARGS   ?=
 TOP_PARAMS     ?=
 
 FLOW          := build/flow
@@ -159,8 +160,9 @@ ci: signoff-ci clock-test four-state ci-place early
 
 # The whole sign-off: every stage to GDS, the command, then the project's own
 # checks, each run whatever the others gave
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 signoff: $(FLOW)/6_final.odb
-	signoff run signoff/$(TOP).toml -D flow=$(FLOW) -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW) -j $(NUM_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	FLOW=$(FLOW) bash scripts/own_checks.sh || status=1; exit $$status
 
 # ============================================================================

@@ -199,15 +199,28 @@ module clock_control (
     // The running flags may only release the reset. At a change of source
     // the sample on the old source's last edge can already show it stopped,
     // so once a source has been seen running, the release is held until
-    // the pin asserts again.
+    // the pin asserts again. The release flop is cleared through a reset
+    // synchronizer of its own, which lets go on the second core edge after
+    // the restart, the first at which a running flag can be seen.
+    logic core_release_clear;
     logic core_release;
+
+    synchronizer #(
+        .ASYNC_RESET (1'b1),
+        .RESET_VALUE (1'b1)
+    ) u_core_release_clear_sync (
+        .clock    (core_clock),
+        .reset    (!rst_core_n),
+        .data_in  (1'b0),
+        .data_out (core_release_clear)
+    );
 
     synchronizer #(
         .STAGES      (1),
         .ASYNC_RESET (1'b1)
     ) u_core_release (
         .clock    (core_clock),
-        .reset    (!rst_core_n),
+        .reset    (core_release_clear),
         .data_in  (core_release | (|core_running_seen)),
         .data_out (core_release)
     );
@@ -371,14 +384,25 @@ module clock_control (
     );
 
     // Released once, as at the core root
+    logic fabric_release_clear;
     logic fabric_release;
+
+    synchronizer #(
+        .ASYNC_RESET (1'b1),
+        .RESET_VALUE (1'b1)
+    ) u_fabric_release_clear_sync (
+        .clock    (fabric_clock),
+        .reset    (!rst_fabric_n),
+        .data_in  (1'b0),
+        .data_out (fabric_release_clear)
+    );
 
     synchronizer #(
         .STAGES      (1),
         .ASYNC_RESET (1'b1)
     ) u_fabric_release (
         .clock    (fabric_clock),
-        .reset    (!rst_fabric_n),
+        .reset    (fabric_release_clear),
         .data_in  (fabric_release | (|fabric_running_seen)),
         .data_out (fabric_release)
     );

@@ -65,6 +65,91 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # ============================================================================
+# Scattered leaves
+# ============================================================================
+
+# A clock gate's registers can lie all over the die, and its tree then ends
+# in leaves whose wire sets the clock slew (67.6 ps at TT against 60 on a
+# leaf of 10 flops with an 81 um half-perimeter). Such a leaf is split along
+# its longer side: a copy of its buffer, fed from the same net, takes the
+# upper half of the flops, and each buffer moves to the centre of its half.
+proc flop_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc sink_centre {sinks} {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] - sx sy
+        set x [expr {$x + $sx}]
+        set y [expr {$y + $sy}]
+    }
+    return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
+}
+
+set split_limit [expr {50.0 * $dbu}]
+set splits 0
+for {set round 0} {$round < 3} {incr round} {
+    set wide_leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set sinks [flop_sinks $net]
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
+        set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height > $split_limit} {
+            lappend wide_leaves [list $net $driver $sinks [expr {$width >= $height ? 1 : 2}]]
+        }
+    }
+    foreach leaf $wide_leaves {
+        lassign $leaf net driver sinks axis
+        set ordered [lmap item [lsort -real -index 0 [lmap sink $sinks {list [lindex [$sink getAvgXY] $axis] $sink}]] {
+            lindex $item 1
+        }]
+        set half  [expr {[llength $ordered] / 2}]
+        set lower [lrange $ordered 0 [expr {$half - 1}]]
+        set upper [lrange $ordered $half end]
+
+        set copy   [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$splits]
+        set branch [odb::dbNet_create $block clknet_split_$splits]
+        $branch setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $branch
+        foreach sink $upper {
+            $sink disconnect
+            $sink connect $branch
+        }
+        $copy setLocation {*}[sink_centre $upper]
+        $copy setPlacementStatus PLACED
+        $driver setLocation {*}[sink_centre $lower]
+        incr splits
+    }
+}
+puts $report [format "%-28s %6d" "clock leaves split" $splits]
+
+# ============================================================================
 # Macro clock pins on the register tree
 # ============================================================================
 

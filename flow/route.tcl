@@ -57,8 +57,9 @@ report_slack $report routed
 # Only nets whose cells were added, resized or moved are routed again
 global_route -start_incremental
 # Extraction after detailed routing raised the slew of high-fanout buffer
-# nets by about 5%, past the 320 ps limit on 92 pins, so slew keeps a margin
-repair_design -slew_margin 15 -cap_margin 10
+# nets by 5% on most nets and by up to 24% on an 85-sink net (338 ps against
+# the 320 ps limit), so slew keeps a margin of 30%
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose

@@ -126,10 +126,10 @@ No.  Failing case                          Severity  Fix                        
 ===  ====================================  ========  ===========================================  ==========================================
 19   With the tree's insertion, the        high      A one-flop release, set by the first         Clock-control unit simulation at tree
      running synchronizer sees no                    running flag seen after the pin and          insertions of 0, 150, 330 and 450 ps
-     source running on the old                       cleared only by the pin, gates each root's   (1,213 errors on the old RTL at 330 ps);
-     source's last edge, so every                    reset synchronizer                           grade-switch gate-level simulation
-     switch and shift entry or exit                                                               (``make grade-switch``)
-     asserts the root's reset, which
+     source running on the old                       cleared only through the pin's own reset     (1,213 errors on the old RTL at 330 ps);
+     source's last edge, so every                    synchronizer, gates each root's reset        grade-switch gate-level simulation
+     switch and shift entry or exit                  synchronizer                                 (``make grade-switch``); ``signoff``
+     asserts the root's reset, which                                                              crossings, reset scheme
      clears ``grade_select`` and
      restarts the switch in a loop
 20   With the reset fed back alone,        medium    The release flop holds, so the release is    Clock-control unit simulation, shift

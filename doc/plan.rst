@@ -245,8 +245,9 @@ at once. A reset never opens a gate, except where the pin falls inside the captu
 source's enable flip-flop as it opens. That gate then closes after its four edges in reset. After
 ``rst_core_n`` rises the mux restarts on ``phy_a`` (``scan`` in test mode), and ``core_reset`` is
 released on the fourth ``core`` edge after the restart, 8 to 9 ns after the pin. The release is
-set by the first running flag that ``core`` sees after the pin, in a flip-flop that only the pin
-clears. The running flags can therefore release the reset but never assert it again. At a change
+set by the first running flag that ``core`` sees after the pin, in a flip-flop that the pin
+clears through a reset synchronizer of its own, released on the second ``core`` edge after the
+restart, the first at which a running flag can be seen. The running flags can therefore release the reset but never assert it again. At a change
 of source the flag sample taken on the old source's last edge, after the tree insertion, may
 already show every source stopped, and a reset taken from the flags alone would fire at each
 switch. ``core_reset_in_fabric`` follows ``core_reset`` through two

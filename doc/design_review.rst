@@ -155,9 +155,11 @@ No.  Failing case                          Severity  Fix                        
      with ``clk_scan`` stopped,                      power-up                                     and the random-start runs assert both
      leaves the other root stopped
      and uncleared
-25   Leaving shift resets nothing, so      medium    The tester asserts both resets after a       Grade-switch gate-level simulation: even
-     the scanned ``grade_select``                    shift that scanned data, and drops           steps scan and reset, odd steps capture
-     picks the grade                                 ``scan_en`` before ``test_mode``             only and return to the held grade
+25   Leaving shift resets nothing, so      medium    After a shift that scanned data, the         Grade-switch gate-level simulation: even
+     the scanned ``grade_select``                    tester drops ``scan_en``, asserts both       steps scan and hold both resets across
+     picks the grade, and in                         resets, and lowers ``test_mode`` while       the exit, odd steps capture only and
+     simulation an unknown scanned                   they are held                                return to the held grade; clock-control
+     value reaches the root                                                                       unit simulation, resets across the exit
 26   ``core_source_running`` of the        low       None; such a pulse is below the minimum      Clock-control unit simulation, resets
      stopped ``scan`` source can                     length                                       of 0.3 to 10.8 ns released once
      wake up at 1, so after a pulse

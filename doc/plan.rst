@@ -215,7 +215,7 @@ exit. ``grade_active`` is 1 while ``phy_b`` drives ``core`` and follows the mux 
 cycles after the restart. Its running flag is sampled on ``core`` after the tree, so the fall
 from ``phy_b`` to ``phy_a`` can already be seen on the last ``phy_b`` edge. ``grade_select`` and ``test_mode`` must not change again until the
 switch is complete. The tester runs ``clk_scan`` while ``test_mode`` changes and holds both
-resets high while ``test_mode`` is 1. Outside test mode ``clk_scan`` may be stopped low. The mux
+resets high while ``scan_en`` is 1. Outside test mode ``clk_scan`` may be stopped low. The mux
 flip-flops are not scanned. The ``fabric`` root after its mux is timed as the clock
 ``fabric_root``, since in shift it carries the scan period.
 
@@ -288,7 +288,9 @@ edges follow the restart.
 
 Leaving shift resets neither root, so the mux returns to the grade held in the ``grade_select``
 register. After a shift that scanned data (``scan_en`` high), that register and every other
-scanned register hold scan data, and the tester asserts both resets before traffic resumes.
+scanned register hold scan data, so the tester lowers ``scan_en``, asserts both resets, lowers
+``test_mode`` while they are held and then releases them. The ``scan`` gates close at once in
+reset, the mux takes 0 while ``core`` is in reset, and ``core`` restarts on ``phy_a``.
 ``scan_en`` falls before ``test_mode`` does, so that no chain shifts on a PHY clock.
 
 7. Modes

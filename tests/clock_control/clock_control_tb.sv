@@ -629,6 +629,28 @@ module clock_control_tb;
             expect_fabric(SOURCE_FABRIC, "shift exit after fabric reset");
         end
 
+        // Both resets asserted in test mode after a shift, test_mode falling
+        // while they are held, as the tester leaves a shift that scanned data
+        for (int grade = 0; grade < 2; grade++) begin
+            for (int step = 0; step < 6; step++) begin
+                grade_request = grade[0];
+                test_mode = 1'b1;
+                expect_core(SOURCE_SCAN, "shift before a reset in test mode");
+                expect_fabric(SOURCE_SCAN, "shift before a reset in test mode");
+                align(SOURCE_SCAN, step);
+                rst_core_n   = 1'b0;
+                rst_fabric_n = 1'b0;
+                #(10000.0 + 3000.0 * step);
+                test_mode = 1'b0;
+                #(FABRIC_RESET_MIN);
+                rst_fabric_n = 1'b1;
+                rst_core_n   = 1'b1;
+                wait_release();
+                expect_core(grade_source(grade[0]), $sformatf("after a reset across the shift exit, grade %0d, step %0d", grade, step));
+                expect_fabric(SOURCE_FABRIC, "after a reset across the shift exit");
+            end
+        end
+
         // Resets shorter than the minimum must still be released, once
         for (int length = 0; length < 8; length++) begin
             for (int grade = 0; grade < 2; grade++) begin

@@ -511,7 +511,8 @@ module grade_switch_tb;
 
     // test_mode rises and falls at offset k / phase_steps of a period after
     // an edge of the chosen source. Even steps shift three scan cycles,
-    // which scrambles the state, and are followed by both resets. Odd steps
+    // which scrambles the state, so both resets are asserted before
+    // test_mode falls and released after it, as the tester must. Odd steps
     // keep scan_en low, so the logic captures on clk_scan and the exit
     // returns to the grade held before.
     task automatic shift_excursion(input int source, input int step);
@@ -533,6 +534,9 @@ module grade_switch_tb;
                 @(negedge clk_scan);
             end
             scan_en = 1'b0;
+            #(10000.0);
+            rst_core_n   = 1'b0;
+            rst_fabric_n = 1'b0;
         end
         #(40000.0);
 
@@ -540,13 +544,8 @@ module grade_switch_tb;
         #(offset);
         test_mode = 1'b0;
         shift_exits++;
-        #(150000.0);
-        exit_landing.push_back($sformatf("source %0d step %0d: core on %s", source, step,
-                                         seq_grade_ack ? "phy_b" : "phy_a"));
 
         if (step % 2 == 0) begin
-            rst_core_n   = 1'b0;
-            rst_fabric_n = 1'b0;
             #(30000.0);
             rst_fabric_n = 1'b1;
             #(1300.0);
@@ -556,6 +555,9 @@ module grade_switch_tb;
             repeat (8) @(posedge core_root);
             scrambled = 1'b0;
         end
+        #(150000.0);
+        exit_landing.push_back($sformatf("source %0d step %0d: core on %s", source, step,
+                                         seq_grade_ack ? "phy_b" : "phy_a"));
     endtask
 
     // ========================================================================

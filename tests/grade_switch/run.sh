@@ -97,7 +97,7 @@ parasitics=$(grep "^parasitics:" "$views/views.log" | sed 's/parasitics: //')
     echo "annotation   $(grep "cells annotated" "$views/sim_views.log")"
     echo "runtime      $runtime s"
     echo
-    grep -E "^(SUMMARY|ROOT|HALF_BURSTS|EXIT)" "$log"
+    grep -E "^(SUMMARY|RESETS|ROOT|HALF_BURSTS|EXIT)" "$log"
     echo
     grep -E "^ERROR" "$log" | head -20
     echo "$verdict"

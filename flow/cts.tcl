@@ -70,9 +70,13 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_SL \
 
 # A clock gate's registers can lie all over the die, and its tree then ends
 # in leaves whose wire sets the clock slew (67.6 ps at TT against 60 on a
-# leaf of 10 flops with an 81 um half-perimeter). Such a leaf is split along
-# its longer side: a copy of its buffer, fed from the same net, takes the
-# upper half of the flops, and each buffer moves to the centre of its half.
+# leaf of 10 flops with an 81 um half-perimeter). A leaf whose flops span
+# more than the limit is split along its longer side: a copy of its buffer,
+# fed from the same net, takes the upper half of the flops, and each buffer
+# moves to the centre of its half. The tree builder can also leave a leaf
+# buffer well outside its flops (70.9 ps on a leaf whose buffer stood 20 um
+# from the nearest of 12 flops), so a leaf wider than the limit with its
+# buffer moves the buffer to the centre of its flops.
 proc flop_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -94,10 +98,15 @@ proc sink_centre {sinks} {
     return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
 }
 
-set split_limit [expr {50.0 * $dbu}]
-set splits 0
-for {set round 0} {$round < 3} {incr round} {
-    set wide_leaves {}
+proc span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc leaf_nets {block} {
+    set leaves {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
@@ -112,14 +121,28 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         set sinks [flop_sinks $net]
+        if {[llength $sinks] > 0} {
+            lappend leaves [list $net $driver $sinks]
+        }
+    }
+    return $leaves
+}
+
+set leaf_limit [expr {45.0 * $dbu}]
+set splits 0
+for {set round 0} {$round < 3} {incr round} {
+    set wide_leaves {}
+    foreach leaf [leaf_nets $block] {
+        lassign $leaf net driver sinks
         if {[llength $sinks] < 2} {
             continue
         }
-        set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
-        set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
-        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$width + $height > $split_limit} {
+        set points [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
+        if {[span $points] > $leaf_limit} {
+            set xs [lmap point $points {lindex $point 0}]
+            set ys [lmap point $points {lindex $point 1}]
+            set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
             lappend wide_leaves [list $net $driver $sinks [expr {$width >= $height ? 1 : 2}]]
         }
     }
@@ -147,7 +170,19 @@ for {set round 0} {$round < 3} {incr round} {
         incr splits
     }
 }
+
+set moves 0
+foreach leaf [leaf_nets $block] {
+    lassign $leaf net driver sinks
+    set points [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
+    lappend points [lrange [[$driver findITerm Y] getAvgXY] 1 2]
+    if {[span $points] > $leaf_limit} {
+        $driver setLocation {*}[sink_centre $sinks]
+        incr moves
+    }
+}
 puts $report [format "%-28s %6d" "clock leaves split" $splits]
+puts $report [format "%-28s %6d" "leaf buffers moved" $moves]
 
 # ============================================================================
 # Macro clock pins on the register tree

@@ -207,6 +207,7 @@ check-cases: $(FLOW)/6_final.odb
 	FIGURES_ODB=$(FLOW)/6_final.odb FIGURES_UNBUILT_ODB=$(FLOW)/3_place.odb bash tests/cases/figures_must_fail.sh
 	CAPTURE_ODB=$(FLOW)/6_final.odb bash tests/cases/capture_must_fail.sh
 	! IR_BUDGET_PCT=0.5 python3 scripts/ir_budget.py $(SIGNOFF_REPORT)
+	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/must_fail.sh
 
 # Grade switches and shift entries on the routed netlist with SS delays
 grade-switch: $(FLOW)/6_final.odb
@@ -216,8 +217,10 @@ grade-switch: $(FLOW)/6_final.odb
 hold-crossings: $(FLOW)/6_final.odb
 	CHECK_ODB=$(FLOW)/6_final.odb bash scripts/hold_crossings.sh
 
-four-state:
-	bash tests/four_state/run.sh
+# Four-state simulation after reset, of the RTL and of the synthesized netlist
+four-state: $(FLOW)/1_synth.v
+	bash tests/four_state/run.sh; status=$$?; \
+	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/run.sh || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)

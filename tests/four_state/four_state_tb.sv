@@ -10,13 +10,15 @@ module four_state_tb;
     // Clocks and times
     // ========================================================================
 
-    localparam real PHY_A_HALF   = 555.5;
-    localparam real PHY_B_HALF   = 833.5;
-    localparam real FABRIC_HALF  = 2000.0;
-    localparam real SCAN_HALF    = 5000.0;
-    localparam real RESET_LOW    = 60000.0;
-    localparam real SETTLE       = 200000.0;
-    localparam real CHECK_LENGTH = 300000.0;
+    localparam real PHY_A_HALF       = 555.5;
+    localparam real PHY_B_HALF       = 833.5;
+    localparam real FABRIC_HALF      = 2000.0;
+    localparam real SCAN_HALF        = 5000.0;
+    localparam real CORE_RESET_MIN   = 12000.0;
+    localparam real FABRIC_RESET_MIN = 24000.0;
+    localparam real CORE_RELEASE     = 9000.0;
+    localparam real DRAIN            = 300000.0;
+    localparam real SETTLE           = 100000.0;
 
     logic clk_phy_a    = 1'b0;
     logic clk_phy_b    = 1'b0;
@@ -126,22 +128,26 @@ module four_state_tb;
     // ========================================================================
 
     // One record per output, kept from its first failing sample
-    localparam int OUTPUTS = 9;
+    localparam int OUTPUTS = 10;
 
     string    output_name [OUTPUTS] = '{"alert_n", "dq_tx_oe", "seq_idle", "seq_grade_ack",
                                         "seq_fail", "ahb_hreadyout", "ahb_hresp",
-                                        "dq_tx_data", "dq_tx_data while dq_tx_oe low"};
+                                        "dq_tx_data", "dq_tx_data while dq_tx_oe low",
+                                        "macro ce_in, we_in or addr_in"};
     int       fail_count  [OUTPUTS];
     realtime  first_fail  [OUTPUTS];
+    realtime  last_fail   [OUTPUTS];
     string    first_value [OUTPUTS];
-    int       samples  = 0;
-    bit       checking = 1'b0;
+    int       samples         = 0;
+    bit       core_checking   = 1'b0;
+    bit       fabric_checking = 1'b0;
 
     task automatic record(input int index, input string value);
         if (fail_count[index] == 0) begin
             first_fail[index]  = $realtime;
             first_value[index] = value;
         end
+        last_fail[index] = $realtime;
         fail_count[index]++;
     endtask
 
@@ -158,6 +164,8 @@ module four_state_tb;
                 found++;
             end
         end
+        if (found == 0)
+            return "known";
         return $sformatf("%0d bits unknown, first:%s", found, list);
     endfunction
 
@@ -167,7 +175,7 @@ module four_state_tb;
 
     // Sampled mid-cycle of phy_a, which drives core after a reset
     always @(negedge clk_phy_a) begin
-        if (checking) begin
+        if (core_checking) begin
             logic [319:0] driven_low;
 
             samples++;
@@ -202,14 +210,32 @@ module four_state_tb;
     // Fabric-domain outputs
     // ========================================================================
 
+    // Known from the fall of rst_fabric_n, since the port's reset
+    // synchronizer asserts at the pin
     always @(negedge clk_fabric) begin
-        if (checking) begin
+        if (fabric_checking) begin
             if ($isunknown(ahb_hreadyout))
                 record(5, $sformatf("%b", ahb_hreadyout));
             if ($isunknown(ahb_hresp))
                 record(6, $sformatf("%b", ahb_hresp));
         end
     end
+
+    // ========================================================================
+    // Netlist macros and flip-flops
+    // ========================================================================
+
+`ifdef NETLIST
+    `include "macro_checks.svh"
+
+    task automatic flop_census();
+        int total   = 0;
+        int unknown = 0;
+
+        `include "flop_census.svh"
+        $display("FLOPS %0d of %0d unknown at %0.3f ns", unknown, total, $realtime / 1000.0);
+    endtask
+`endif
 
     // ========================================================================
     // Sequence
@@ -220,23 +246,54 @@ module four_state_tb;
 
         foreach (fail_count[i])
             fail_count[i] = 0;
+        fabric_checking = 1'b1;
 
-        // Reset held beyond both minimum low times
-        #(RESET_LOW);
-        rst_core_n   = 1'b1;
+        // Power-up, both resets at their minimum low times, then CA
+        // deselect, grade A and bus idle
+        fork
+            begin
+                #(CORE_RESET_MIN);
+                rst_core_n = 1'b1;
+                ca_cs_n    = 4'b1111;
+                seq_grade  = 1'b0;
+
+                // core_reset ends 8 to 9 ns after the pin
+                #(CORE_RELEASE);
+                core_checking = 1'b1;
+                $display("RELEASE power-up, core outputs checked from %0.3f ns", $realtime / 1000.0);
+            end
+            begin
+                #(FABRIC_RESET_MIN);
+                rst_fabric_n = 1'b1;
+                @(posedge clk_fabric);
+                ahb_hsel = 1'b0;
+            end
+        join
+
+        // Pipelines drain, then every flip-flop is counted
+        #(DRAIN);
+`ifdef NETLIST
+        flop_census();
+`endif
+
+        // Each reset alone at its minimum low time
+        rst_core_n = 1'b0;
+        #(CORE_RESET_MIN);
+        rst_core_n = 1'b1;
+        $display("RELEASE core alone at %0.3f ns", $realtime / 1000.0);
+        #(SETTLE);
+
+        rst_fabric_n = 1'b0;
+        #(FABRIC_RESET_MIN);
         rst_fabric_n = 1'b1;
+        $display("RELEASE fabric alone at %0.3f ns", $realtime / 1000.0);
+        #(SETTLE);
+        core_checking   = 1'b0;
+        fabric_checking = 1'b0;
 
-        // CA deselect, bus idle and grade A once released
-        @(posedge clk_phy_a);
-        ca_cs_n   = 4'b1111;
-        seq_grade = 1'b0;
-        @(posedge clk_fabric);
-        ahb_hsel  = 1'b0;
-
-        #(RESET_LOW + SETTLE - $realtime);
-        checking = 1'b1;
-        #(CHECK_LENGTH);
-        checking = 1'b0;
+        // Bus data and scan outputs carry no meaning here
+        $display("INFO ahb_hrdata %s", unknown_bits(ahb_hrdata, 32));
+        $display("INFO scan_out %s", unknown_bits(scan_out, 33));
 
         // Both domains must have left reset, or the outputs only show reset values
         failed = 0;
@@ -251,8 +308,9 @@ module four_state_tb;
 
         for (int i = 0; i < OUTPUTS; i++) begin
             if (fail_count[i] != 0) begin
-                $display("ERROR %s: %0d samples, first at %0.3f ns (%s)", output_name[i],
-                         fail_count[i], first_fail[i] / 1000.0, first_value[i]);
+                $display("ERROR %s: %0d samples, first at %0.3f ns (%s), last at %0.3f ns",
+                         output_name[i], fail_count[i], first_fail[i] / 1000.0, first_value[i],
+                         last_fail[i] / 1000.0);
                 failed++;
             end
         end

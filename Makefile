@@ -25,7 +25,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow cycle-carry FORCE
 
 all: place
 
@@ -156,7 +156,7 @@ signoff-ci:
 early: $(FLOW)/3_1_global.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/3_1_global.odb
 
-ci: signoff-ci clock-test four-state ci-place early
+ci: signoff-ci clock-test four-state cycle-carry ci-place early
 
 # The whole sign-off: every stage to GDS, the command, then the project's own
 # checks, each run whatever the others gave
@@ -216,6 +216,12 @@ grade-switch: $(FLOW)/6_final.odb
 # Hold buffers on crossing paths after the last hold repair
 hold-crossings: $(FLOW)/6_final.odb
 	CHECK_ODB=$(FLOW)/6_final.odb bash scripts/hold_crossings.sh
+
+# Log timestamps across the cycle counter's carries into bits 24 and 36, on a
+# preset counter, and the stuck carries that the test must reject
+cycle-carry:
+	bash tests/cycle_carry/run.sh
+	bash tests/cycle_carry/must_fail.sh
 
 # Four-state simulation after reset, of the RTL and of the synthesized netlist
 four-state: $(FLOW)/1_synth.v

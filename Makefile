@@ -25,7 +25,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow cycle-carry FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow cycle-carry sim-cases FORCE
 
 all: place
 
@@ -175,9 +175,18 @@ model:
 clock-test:
 	bash tests/clock_control/run.sh
 
-# Scan shift through every chain of the routed netlist
+# Routed netlist and parasitics of the timed simulations
+SIM_INPUTS := NETLIST=$(FLOW)/6_final.v ODB=$(FLOW)/6_final.odb SPEF=$(FLOW)/6_final.spef \
+              ORDER_FILE=$(FLOW)/3_place_chains.txt
+
+# Scan shift through every chain of the routed netlist at zero delay, then
+# at 100 MHz with the SS and FF delays of the grade-switch SDF
 scan-shift: $(FLOW)/6_final.odb
-	NETLIST=$(FLOW)/6_final.v ORDER_FILE=$(FLOW)/3_place_chains.txt bash tests/scan_shift/run.sh
+	@status=0; \
+	NETLIST=$(FLOW)/6_final.v ORDER_FILE=$(FLOW)/3_place_chains.txt bash tests/scan_shift/run.sh || status=1; \
+	for corner in SS FF; do \
+	    CORNER=$$corner $(SIM_INPUTS) bash tests/scan_shift/run.sh || status=1; \
+	done; exit $$status
 
 # Hand-off views of the final database, one corner a session
 views: $(FLOW)/6_final.odb
@@ -209,9 +218,25 @@ check-cases: $(FLOW)/6_final.odb
 	! IR_BUDGET_PCT=0.5 python3 scripts/ir_budget.py $(SIGNOFF_REPORT)
 	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/must_fail.sh
 
-# Grade switches and shift entries on the routed netlist with SS delays
+# Grade switches and shift entries on the routed netlist with SS and then FF
+# delays, each corner run whatever the other gave
 grade-switch: $(FLOW)/6_final.odb
-	NETLIST=$(FLOW)/6_final.v ODB=$(FLOW)/6_final.odb SPEF=$(FLOW)/6_final.spef bash tests/grade_switch/run.sh
+	@status=0; for corner in SS FF; do \
+	    CORNER=$$corner $(SIM_INPUTS) bash tests/grade_switch/run.sh || status=1; \
+	done; exit $$status
+
+# Planted faults that the timed and zero-delay simulations must find. A scan
+# case exits 1 when the check fails and 3 when it does not apply to the run.
+sim-cases: $(FLOW)/6_final.odb
+	@for corner in "" SS FF; do for case in clock_root falling_edge se_low swap_si late_clock; do \
+	    $(SIM_INPUTS) CORNER=$$corner bash tests/scan_shift/run.sh --case $$case > /dev/null; status=$$?; \
+	    if [ $$status -eq 3 ] && [ -z "$$corner" ] && [ $$case = late_clock ]; then continue; fi; \
+	    [ $$status -eq 1 ] || { echo "scan case $$case ($${corner:-zero delay}) did not fail"; exit 1; }; \
+	done; done
+	@for corner in SS FF; do for case in glitch threshold core_reset; do \
+	    ! $(SIM_INPUTS) CORNER=$$corner CASE=$$case bash tests/grade_switch/run.sh > /dev/null \
+	        || { echo "grade-switch case $$case ($$corner) did not fail"; exit 1; }; \
+	done; done
 
 # Hold buffers on crossing paths after the last hold repair
 hold-crossings: $(FLOW)/6_final.odb

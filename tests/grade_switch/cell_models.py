@@ -9,6 +9,11 @@ threshold flavours are built from the Liberty that the flow times with. Each
 module carries a specify block with one path for every timing arc, whose
 rise and fall delays are parameters that sim_views.py sets per instance from
 the SDF.
+
+Flops, latches and clock gates also delay every input inside the model by a
+wire parameter, because they sample their data at the clock's arrival on
+their own pin. A wire delay folded into the clock-to-output path alone would
+move the output but not the sampling edge, which hides hold races.
 """
 
 import argparse
@@ -158,23 +163,42 @@ def module_text(name, cell):
     pins = cell["pins"]
     inputs = [pin for pin, data in pins.items() if data["direction"] == "input"]
     outputs = [pin for pin, data in pins.items() if data["direction"] == "output"]
+    sequential = bool(cell["icg"] or cell["ff"] or cell["latch"])
     lines = ["module %s (%s);" % (name, ", ".join(outputs + inputs))]
     for pin in inputs:
         lines.append("    input  %s;" % pin)
     for pin in outputs:
         lines.append("    output %s;" % pin)
 
+    # Inputs of sequential cells after their wire delay
+    def pin_name(pin):
+        return delayed_name(pin) if sequential else pin
+
+    def expression(text):
+        text = verilog_expression(text)
+        if sequential:
+            text = re.sub(r"\b(\w+)\b", lambda match: delayed_name(match.group(1))
+                          if match.group(1) in inputs else match.group(1), text)
+        return text
+
+    if sequential:
+        lines.append("")
+        for pin in inputs:
+            lines.append("    wire %s;" % delayed_name(pin))
+        for pin in inputs:
+            lines.append("    assign #(%s) %s = %s;" % (wire_name(pin), delayed_name(pin), pin))
+
     if cell["icg"]:
         if cell["icg"] != "latch_posedge_precontrol":
             raise ValueError("%s: clock gate kind %s" % (name, cell["icg"]))
-        test = [pin for pin in inputs if pin not in ("CLK", "ENA")]
-        opening = " | ".join(["ENA"] + test)
+        test = [pin_name(pin) for pin in inputs if pin not in ("CLK", "ENA")]
+        opening = " | ".join([pin_name("ENA")] + test)
         lines += [
             "    reg IQ;",
             "",
             "    // Enable latch, open while CLK is low",
-            "    always @(CLK or ENA%s)" % "".join(" or " + pin for pin in test),
-            "        if (!CLK)",
+            "    always @(%s or %s%s)" % (pin_name("CLK"), pin_name("ENA"), "".join(" or " + pin for pin in test)),
+            "        if (!%s)" % pin_name("CLK"),
             "            IQ = %s;" % opening,
         ]
     elif cell["ff"]:
@@ -185,13 +209,13 @@ def module_text(name, cell):
         if clock.startswith("!"):
             edge = "negedge"
             clock = clock[1:].strip()
-        events = ["%s %s" % (edge, clock)]
+        events = ["%s %s" % (edge, pin_name(clock))]
         lines.append("    reg %s;" % state)
         if ff["clear"]:
-            lines.append("    wire clear_active = %s;" % verilog_expression(ff["clear"]))
+            lines.append("    wire clear_active = %s;" % expression(ff["clear"]))
             events.append("posedge clear_active")
         if ff["preset"]:
-            lines.append("    wire preset_active = %s;" % verilog_expression(ff["preset"]))
+            lines.append("    wire preset_active = %s;" % expression(ff["preset"]))
             events.append("posedge preset_active")
         lines += ["", "    always @(%s)" % " or ".join(events)]
         branch = "if"
@@ -206,15 +230,15 @@ def module_text(name, cell):
             lines.append("        %s (preset_active) %s <= 1'b1;" % (branch, state))
             branch = "else if"
         prefix = "        else " if branch != "if" else "        "
-        lines.append("%s%s <= %s;" % (prefix, state, verilog_expression(ff["next_state"])))
+        lines.append("%s%s <= %s;" % (prefix, state, expression(ff["next_state"])))
     elif cell["latch"]:
         latch = cell["latch"]
         lines += [
             "    reg %s;" % latch["state"],
             "",
             "    always @*",
-            "        if (%s) %s = %s;" % (verilog_expression(latch["enable"]), latch["state"],
-                                      verilog_expression(latch["data_in"])),
+            "        if (%s) %s = %s;" % (expression(latch["enable"]), latch["state"],
+                                      expression(latch["data_in"])),
         ]
 
     lines.append("")
@@ -222,15 +246,20 @@ def module_text(name, cell):
         function = pins[pin]["function"] or pins[pin]["state_function"]
         if function is None:
             raise ValueError("%s: output %s without a function" % (name, pin))
-        lines.append("    assign %s = %s;" % (pin, verilog_expression(function)))
+        lines.append("    assign %s = %s;" % (pin, expression(function)))
 
-    # Rise and fall delay of each arc, set per instance from the SDF
+    # Rise and fall delay of each arc and the wire delay of each sequential
+    # input, set per instance from the SDF
     paths = [(source, pin) for pin in outputs for source in pins[pin]["arcs"] if source in inputs]
-    if paths:
+    parameters = [name for source, pin in paths
+                  for name in (delay_name(source, pin, "RISE"), delay_name(source, pin, "FALL"))]
+    if sequential:
+        parameters += [wire_name(pin) for pin in inputs]
+    if parameters:
         header = lines[0].replace(" (", " #(\n%s\n) (" % ",\n".join(
-            "    parameter real %s = 0.0" % name for source, pin in paths
-            for name in (delay_name(source, pin, "RISE"), delay_name(source, pin, "FALL"))), 1)
+            "    parameter real %s = 0.0" % name for name in parameters), 1)
         lines[0] = header
+    if paths:
         lines += ["", "    specify"]
         for source, pin in paths:
             lines.append("        (%s => %s) = (%s, %s);" % (source, pin, delay_name(source, pin, "RISE"),
@@ -242,6 +271,14 @@ def module_text(name, cell):
 
 def delay_name(source, target, edge):
     return "%s_%s_%s" % (source, target, edge)
+
+
+def wire_name(pin):
+    return "%s_WIRE" % pin
+
+
+def delayed_name(pin):
+    return "%s_delayed" % pin
 
 
 def empty_module(name):

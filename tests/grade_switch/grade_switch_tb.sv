@@ -41,6 +41,7 @@ module grade_switch_tb;
     int  step_bursts   = 4;
     real limit_ps      = 500.0;
     bit  force_glitch  = 0;
+    bit  force_reset   = 0;
 
     // ========================================================================
     // Ports
@@ -602,6 +603,18 @@ module grade_switch_tb;
     endtask
 
     // ========================================================================
+    // Reset case
+    // ========================================================================
+
+    // Asserts core_reset for 5 ns with reads in flight, which must be seen
+    // as a reset without its pin, lost half-bursts and cleared counters.
+    task automatic reset_case();
+        force dut.`CORE_RESET_FLOP.QN = 1'b1;
+        #(5000.0);
+        release dut.`CORE_RESET_FLOP.QN;
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -615,6 +628,7 @@ module grade_switch_tb;
         void'($value$plusargs("phase_steps=%d", phase_steps));
         void'($value$plusargs("limit_ps=%f", limit_ps));
         force_glitch = $test$plusargs("force_glitch");
+        force_reset  = $test$plusargs("force_reset");
 
         // Diagnostic: holds the scan source's running flag set, so that the
         // core never sees every source stopped during a grade switch
@@ -645,6 +659,7 @@ module grade_switch_tb;
             traffic_step(last);
             wait_cycle(last - 2);
             if (force_glitch && step == 0) glitch_case();
+            if (force_reset && step == 1) reset_case();
             switch_grade(!seq_grade);
             wait_cycle(cycle + 40);
             compare_counters($sformatf("step %0d", step), 2 * step_bursts, 2 * step_bursts);

@@ -1,13 +1,40 @@
 # ============================================================================
-# write_views.tcl : slow-corner SDF for the switch simulation
+# write_views.tcl : SDF of one corner for the timed simulations
 # ============================================================================
 source flow/setup.tcl
 
 set odb    $::env(VIEW_ODB)
 set spef   [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
-set output $::env(VIEW_DIR)
+set corner $::env(VIEW_CORNER)
+set sdf    $::env(VIEW_SDF)
 
-load_design $odb
+# ============================================================================
+# Views of one corner
+# ============================================================================
+
+# The session loads this corner alone. With a second corner loaded,
+# write_sdf gives the slow delays whichever corner it is asked for.
+if {$corner ni {SS FF}} {
+    error "corner $corner is neither SS nor FF"
+}
+foreach vt $vt_list {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_128x64.lib
+
+set libraries [lmap library [get_libs *] {get_name $library}]
+foreach library $libraries {
+    if {![string match "fakeram*" $library] && ![string match "*_${corner}_*" $library]} {
+        error "library $library is not of corner $corner"
+    }
+}
+puts "libraries: [join [lsort $libraries] { }]"
+
+read_db $odb
+set_parasitics
 
 # ============================================================================
 # Clocks without case analysis
@@ -39,4 +66,5 @@ if {$spef ne ""} {
 # SDF
 # ============================================================================
 
-write_sdf -digits 4 -no_timestamp $output/slow.sdf
+write_sdf -digits 4 -no_timestamp $sdf
+puts "sdf: $sdf"

@@ -659,6 +659,13 @@ def command_report(arguments):
         f"Core chains       {min(core_lengths)} to {max(core_lengths)} flops",
         f"Simulation        {status}",
         "",
+    ]
+    if arguments.delays:
+        with open(arguments.delays) as handle:
+            lines += ["Delays"] + handle.read().splitlines() + [""]
+    else:
+        lines += ["Delays            none, kit models with flop and latch outputs 1 ps after their clock", ""]
+    lines += [
         f"{'chain':>5}  {'root':<6}  {'traced':>6}  {'parity':>6}  {'shifted':>7}  "
         f"{'parity':>6}  {'errors':>6}  {'result':<6}  order file",
     ]
@@ -684,7 +691,8 @@ def command_report(arguments):
         verdict += f", {len(trace['unchained'])} scan flops in no chain"
     if status != "PASS":
         verdict += f", simulation {status}"
-    lines += ["", f"{'PASS' if passed else 'FAIL'} scan_shift: {verdict}"]
+    name = f"scan_shift {arguments.corner}" if arguments.corner else "scan_shift"
+    lines += ["", f"{'PASS' if passed else 'FAIL'} {name}: {verdict}"]
     with open(arguments.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -703,6 +711,8 @@ def main():
     report.add_argument("--trace", required=True)
     report.add_argument("--log", required=True)
     report.add_argument("--report", required=True)
+    report.add_argument("--delays", help="annotation statement of a timed run")
+    report.add_argument("--corner", default="")
     arguments = parser.parse_args()
     try:
         if arguments.command == "trace":

@@ -27,10 +27,9 @@ No.  Failing case                          Severity  Fix                        
 ===  ====================================  ========  ===========================================  ==========================================
 1    ``test_mode`` rising inside a         high      ``scan`` is the third source of the          Clock-control unit simulation, test-mode
      ``phy_a`` high phase passes a                   glitch-free ``core`` mux, the ``fabric``     sweep over 10 phases both ways; grade-switch
-     150 ps pulse through a plain                    root has a two-source mux, and the tester    gate-level simulation, shortest ``core``
-                                                                                                  phase 528.8 ps on the first routed
-                                                                                                  database (*open*: the run fails on row
-                                                                                                  8's fault)
+     150 ps pulse through a plain                    root has a two-source mux, and the tester    gate-level simulation at SS and FF,
+                                                                                                  shortest ``core`` phase 529.3 / 543.8 ps
+                                                                                                  on the rebuilt seventh routed database
      test mux                                        runs ``clk_scan`` while ``test_mode``
                                                      changes
 2    Without chip select, deselect         high      ``ca_cs_n[3:0]`` frames commands; parity     Bench run ``test=parity``
@@ -55,9 +54,9 @@ No.  Failing case                          Severity  Fix                        
      complete OKAY during core reset                 clock; ERROR until the release crosses
                                                      back; minimum lengths
 8    A grade switch with reads in          medium    The request passes to the mux only while     Bench run ``test=switch``; grade-switch
-     flight loses half-bursts                        idle; ``seq_idle``; latencies follow the     gate-level simulation, failing with SS
-                                                                                                  delays: the switch asserts
-                                                                                                  ``core_reset`` (*open*)
+     flight loses half-bursts                        idle; ``seq_idle``; latencies follow the     gate-level simulation at SS and FF, 120 of
+                                                                                                  120 read half-bursts at the pins, no
+                                                                                                  counter cleared (rebuilt seventh database)
                                                      enabled side
 9    Insertion delay has almost no         medium    Three-source mux (root about 70 ps), no      Insertion per stage from both PHY pins at
      margin at 420 ps                                gate on port registers, trunks on M5 to M7   SS on the first clock tree (run record
@@ -127,9 +126,9 @@ No.  Failing case                          Severity  Fix                        
 19   With the tree's insertion, the        high      A one-flop release, set by the first         Clock-control unit simulation at tree
      running synchronizer sees no                    running flag seen after the pin and          insertions of 0, 150, 330 and 450 ps
      source running on the old                       cleared only through the pin's own reset     (1,213 errors on the old RTL at 330 ps);
-     source's last edge, so every                    synchronizer, gates each root's reset        grade-switch gate-level simulation
-     switch and shift entry or exit                  synchronizer                                 (``make grade-switch``); ``signoff``
-     asserts the root's reset, which                                                              crossings, reset scheme
+     source's last edge, so every                    synchronizer, gates each root's reset        grade-switch gate-level simulation at SS
+     switch and shift entry or exit                  synchronizer                                 and FF, no root reset without its pin;
+     asserts the root's reset, which                                                              ``signoff`` crossings, reset scheme
      clears ``grade_select`` and
      restarts the switch in a loop
 20   With the reset fed back alone,        medium    The release flop holds, so the release is    Clock-control unit simulation, shift
@@ -151,7 +150,7 @@ No.  Failing case                          Severity  Fix                        
      gates are open at once and                      restart
      ``core`` shows 40 to 205 ps
      phases in reset
-24   One reset alone at power-up,          medium    Both resets are asserted together at         Integration notes, section 4; the bench
+24   One reset alone at power-up,          medium    Both resets are asserted together at         Integration notes, section 5; the bench
      with ``clk_scan`` stopped,                      power-up                                     and the random-start runs assert both
      leaves the other root stopped
      and uncleared

@@ -25,7 +25,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow cycle-carry sim-cases FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow cycle-carry sim-cases views-commit FORCE
 
 all: place
 
@@ -188,11 +188,17 @@ scan-shift: $(FLOW)/6_final.odb
 	    CORNER=$$corner $(SIM_INPUTS) bash tests/scan_shift/run.sh || status=1; \
 	done; exit $$status
 
-# Hand-off views of the final database, one corner a session
+# Hand-off views of the final database, one corner a session. views/ holds
+# the LEF, Liberty, SDC and pin order as built, which sign-off compares.
 views: $(FLOW)/6_final.odb
 	VIEW_ODB=$(FLOW)/6_final.odb VIEW_THREADS=$(NUM_CORES) bash scripts/views.sh
 
-# The abstract and a slow view read into a scratch chip with a stand-in PHY in the notch
+views-commit: views
+	cp build/views/aktau_rcd.lef build/views/aktau_rcd_*.lib build/views/aktau_rcd_*.sdc \
+	    build/views/aktau_rcd_pins.txt views/
+
+# Both instances in a scratch chip: routing, DRC along their edges, timing of
+# each mode at SS and FF, and the bad cases
 abstract-test: views
 	ABSTRACT_THREADS=$(NUM_CORES) bash tests/abstract/run.sh
 

@@ -24,25 +24,25 @@ if [ ! -f "$odb" ]; then
     exit 1
 fi
 mkdir -p "$view_dir/logs"
-rm -f "$view_dir"/aktau_rcd*.lef "$view_dir"/aktau_rcd*.lib "$view_dir"/aktau_rcd*.sdc \
-      "$view_dir"/aktau_rcd.spef "$view_dir"/views.txt
+rm -f "$view_dir"/aktau_rcd* "$view_dir"/views.txt "$view_dir"/logs/*.log
 
 # One session of views.tcl, logged by its name
 session() {
     local name=$1 cores=$2
     shift 2
+    local start=$SECONDS
     if ! env "$@" NUM_CORES="$cores" openroad -no_splash -no_init -threads "$cores" -exit \
             scripts/views.tcl > "$VIEW_DIR/logs/$name.log" 2>&1; then
         tail -20 "$VIEW_DIR/logs/$name.log"
         echo "FAIL views: $name"
         return 1
     fi
-    echo "done $name"
+    echo "done $name ($(( SECONDS - start )) s)"
 }
 export -f session
 
 # ============================================================================
-# Abstract and parasitics
+# Abstract, GDS, netlist and parasitics
 # ============================================================================
 
 session physical "$threads" VIEW_STEP=physical || exit 1
@@ -51,18 +51,15 @@ session physical "$threads" VIEW_STEP=physical || exit 1
 # Timing models and SDC
 # ============================================================================
 
-# Sessions run side by side on one thread each
-cores=1
-[ "$threads" -lt 2 ] && cores=$threads
-parallel=$(( threads / cores ))
+# One session a mode and corner, each on one thread, side by side
 {
     for mode in ddr7200 ddr4800 shift; do
-        for corner in slow fast; do
-            echo "model_${mode}_$corner $cores VIEW_STEP=model VIEW_MODE=$mode VIEW_CORNER=$corner"
+        for corner in ss ff tt; do
+            echo "model_${mode}_$corner 1 VIEW_STEP=model VIEW_MODE=$mode VIEW_CORNER=$corner"
         done
-        echo "sdc_$mode $cores VIEW_STEP=sdc VIEW_MODE=$mode"
+        echo "sdc_$mode 1 VIEW_STEP=sdc VIEW_MODE=$mode"
     done
-} | xargs -P "$parallel" -L 1 bash -c 'session "$@"' session || exit 1
+} | xargs -P "$threads" -L 1 bash -c 'session "$@"' session || exit 1
 
 # ============================================================================
 # Summary

@@ -2,43 +2,27 @@
 # views_model.sdc : mode constraints for the Liberty timing models
 # ============================================================================
 
-set view_mode $::env(VIEW_MODE)
-
-# ============================================================================
-# Mode constraints without clock drivers
-# ============================================================================
-
-# write_timing_model counts a clock port's driving cell into every arc of
-# that clock, and the chip times its own driver into the pin. The clock
-# ports are therefore read without one, with an ideal edge at the pin.
+# write_timing_model counts a port's driving cell into every arc from that
+# port, clock ports too, and the chip times its own drivers. The mode's
+# constraints are therefore read with set_driving_cell ignored, so that
+# every arc starts from a sharp edge at the pin.
 rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
-        }
-    }
-    set kept {}
-    foreach port [get_ports [lindex $args end]] {
-        if {[get_full_name $port] ni $clock_ports} {
-            lappend kept $port
-        }
-    }
-    views_set_driving_cell {*}[lrange $args 0 end-1] $kept
-}
+proc set_driving_cell {args} {}
 
-source [file join [file dirname [info script]] .. constraints $view_mode.sdc]
+source [file join [file dirname [info script]] .. constraints $::env(VIEW_MODE).sdc]
 
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
-# ============================================================================
-# Roots
-# ============================================================================
-
-# core and fabric_root start at pins inside the block, which a model cannot
-# name, so their arcs would be lost. Without them each root carries its
-# source clock from the port through the one gate that the mode's case
-# analysis leaves open.
-delete_generated_clock [get_clocks {core fabric_root}]
+# In shift, scan_en holds every clock gate's test enable at 1, and OpenSTA
+# then passes no rising edge through the gate, so the arcs of the registers
+# behind it would be missing from the model. The scan flip-flops' SE pins
+# are held instead, which leaves the gates clocked.
+if {$::env(VIEW_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        lappend scan_enables [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    }
+    set_case_analysis 1 $scan_enables
+}

@@ -148,3 +148,20 @@ reason = "scan flip-flops are swapped in and stitched by placement in the flow"
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, committed as built by make views
+[[rebuilt]]
+committed = "views/aktau_rcd.lef"
+built     = "build/views/aktau_rcd.lef"
+
+[[rebuilt]]
+committed = "views/aktau_rcd_*.lib"
+built     = "build/views/aktau_rcd_*.lib"
+
+[[rebuilt]]
+committed = "views/aktau_rcd_*.sdc"
+built     = "build/views/aktau_rcd_*.sdc"
+
+[[rebuilt]]
+committed = "views/aktau_rcd_pins.txt"
+built     = "build/views/aktau_rcd_pins.txt"

@@ -23,6 +23,12 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 8      Second routed database  GDS, logic run       n/a       n/a      n/a      0         0      n/a          second_routed
 9      Third routed database   GDS, whole run       +31.4     0        -2.8     0         0      8,180        second_routed
 10     Fourth routed database  SIGNOFF PASS         +74.5     0        +6.6     0         0      8,138        signed_off
+11     Fifth routed database   SIGNOFF FAIL         lost      lost     lost     0         0      lost         reset_fix
+12     Sixth routed database   SIGNOFF FAIL         lost      lost     lost     0         0      lost         reset_fix
+13     Seventh database        SIGNOFF PASS         +55.0     0        +8.2     0         0      8,259        reset_fix
+14     Seventh, rebuilt        SIGNOFF PASS         +54.6     0        +8.2     0         0      8,259        reset_fix
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
-The function runs are recorded in ``bench``.
+The fifth and sixth databases failed ``crossings``, ``electrical`` and ``clocks``, and ``clocks``
+alone. Their slack and area figures were kept only in the build folder of a machine that was
+later replaced, so they are marked lost. The function runs are recorded in ``bench``.

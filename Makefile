@@ -122,10 +122,14 @@ $(FLOW)/6_final.odb $(FLOW)/6_final.gds: $(FLOW)/6_final.sha
 # The ECO works on the routed database in one mode's constraints and writes
 # 5_3_eco.odb, which finish.tcl then fills (FINISH_INPUT). It is run by hand
 # when needed and is not part of the chain above. ECO_HOLD_MARGIN sets its
-# hold margin, and ECO_REROUTE_NETS names nets whose pins the router reports
-# without access (DRT-1231), so that their wires are drawn again too.
+# hold margin. Each route runs in a session of its own. When the router stops
+# on a pin of an untouched net (DRT-1231), that net's wires are removed and the
+# route runs again, up to ECO_ROUTE_ROUNDS rounds (3). ECO_REROUTE_NETS can
+# name further nets to route again. The routed database must exist, since
+# the stamps hold paths and another FLOW would rebuild the chain.
 ECO_SDC ?= constraints/flow.sdc
-eco: $(FLOW)/5_2_route.odb
+eco:
+	@test -f $(FLOW)/5_2_route.odb || { echo "no routed database in $(FLOW)"; exit 1; }
 	$(call run_stage,5_3_eco,ECO_SDC=$(ECO_SDC) $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,6_final,FINISH_INPUT=$(FLOW)/5_3_eco.odb $(OPENROAD) flow/finish.tcl)
 
@@ -223,6 +227,7 @@ check-cases: $(FLOW)/6_final.odb
 	CAPTURE_ODB=$(FLOW)/6_final.odb bash tests/cases/capture_must_fail.sh
 	! IR_BUDGET_PCT=0.5 python3 scripts/ir_budget.py $(SIGNOFF_REPORT)
 	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/must_fail.sh
+	bash tests/cases/eco_route_must_fail.sh
 
 # Grade switches and shift entries on the routed netlist with SS and then FF
 # delays, each corner run whatever the other gave

@@ -219,8 +219,33 @@ so each register samples at its own clock pin. It leaves out every timing check 
 width, recovery and removal entries are not read), the wire delays to output ports, and the
 macros' arcs except the clock to read data, taken from their typical view at both corners.
 
-9. Not checked
-==============
+9. ECO trial
+============
+
+The ECO stage (``flow/eco.tcl``) now finds the nets that the router leaves without pin access
+itself. Each route runs in a session of its own, and when one stops on DRT-1231 the named pin's
+net loses its wires and the route runs again, up to three rounds. Any other error, or a
+DRT-1231 line in another form, fails the stage (``tests/cases/eco_route_must_fail.sh``). It ran
+once on a copy of the rebuilt seventh database, in the flow's constraints with a hold margin of
+5 ps, on 4 threads beside other runs.
+
+.. code-block:: text
+
+   route round 1                  1839 s   1 pins without access
+     u_burst_timeline.slot_booked\[43\]\[18\]_reg/D u_burst_timeline.cycle_next\[18\] 72.18 um from a changed cell
+   route round 2                  3343 s   routed
+   router violations                 0
+
+It added 2 hold buffers and routed 4 nets again. Hold at FF in the flow's report rose from
++0.7 to +7.2 ps, and setup at SS stayed at +54.6 ps. The stopped pin lies 72 um from either new
+buffer, so clearing the wires near changed cells would not have caught it. Its M2 shape
+crosses the edge of a first-pass routing worker, the likely cause, which was not confirmed in
+the router's code. The stage took 5,413 s, with 10 to 12 minutes of
+pin access in each round, since every session visits the whole die. No sign-off was run on the
+ECO's database, and the signed-off database needed no ECO.
+
+10. Not checked
+===============
 
 - The whole ``signoff`` run and the own checks ran on the rebuilt database as separate calls
   (``signoff run`` first, then ``make`` for each own check once the timed simulations at two

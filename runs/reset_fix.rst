@@ -117,6 +117,16 @@ the same cell area, so the small difference arose in routing. Its cause was not 
             setup_slack_ns=0.054585 hold_slack_ns=0.008242 ...
    SIGNOFF PASS aktau_rcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The whole run was made a second time at commit ``7161d57``, once the hand-off views were
+committed and listed under ``[[rebuilt]]``. It gave SIGNOFF PASS with 30 checks passed, the
+views equal to the rebuilt ones (14 of 14) and the same figures.
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed, 4 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aktau_rcd: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Detailed routing took 123 minutes of the build's 180, in 8 threads beside other runs, and
 ended with no violation after seven stubborn-tile iterations.
 
@@ -175,8 +185,9 @@ Both worst paths are scan hops into the time wheel, in the upper arm of the L.
 8. Own checks
 =============
 
-Every own check of ``make signoff`` was run on the rebuilt database with ``make``. The results
-are below.
+Every own check of ``make signoff`` was run on the rebuilt database with ``make``, at the commit
+that last changed it (``e2a63c7`` for the timed simulations, ``d90dd3f`` for the views and the
+abstract test, ``912518e`` for ``check-cases`` and ``ir-budget``). The results are below.
 
 =================  =======  =================================================================  =======
 Check              Verdict  Figures                                                            Time
@@ -187,10 +198,10 @@ hold-crossings     PASS     6,558 flop endpoints, no hold buffer ahead of a firs
 figures            PASS     see section 6                                                      94 s
 capture-timing     PASS     worst hold at FF +8.2 ps, fabric root to core +80.5 ps             83 s
 ir-budget          PASS     0.863% VDD, 0.726% VSS against 1.5%                                0 s
-check-cases        PASS     planted bad inputs of figures, capture, drop and four-state        318 s
+check-cases        PASS     bad inputs of figures, capture, drop, four-state and ECO parser    345 s
 grade-switch       PASS     SS and FF, below                                                   949 s
 scan-shift         PASS     33 of 33 chains at zero delay, SS and FF, scan clock 100 MHz       1057 s
-abstract-test      ABSTRACT_RESULT
+abstract-test      PASS     views rebuilt, two instances routed, no marker, bad cases fail     995 s
 =================  =======  =================================================================  =======
 
 The grade-switch runs switch ``ddr7200`` to ``ddr4800`` and back 15 times with traffic on each

@@ -165,7 +165,7 @@ ci: signoff-ci clock-test four-state cycle-carry ci-place early
 # The whole sign-off: every stage to GDS, the command, then the project's own
 # checks, each run whatever the others gave
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
-signoff: $(FLOW)/6_final.odb
+signoff: $(FLOW)/6_final.odb build/views/views.txt
 	signoff run signoff/$(TOP).toml -D flow=$(FLOW) -j $(NUM_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	FLOW=$(FLOW) bash scripts/own_checks.sh || status=1; exit $$status
 
@@ -193,9 +193,16 @@ scan-shift: $(FLOW)/6_final.odb
 	done; exit $$status
 
 # Hand-off views of the final database, one corner a session. views/ holds
-# the LEF, Liberty, SDC and pin order as built, which sign-off compares.
-views: $(FLOW)/6_final.odb
-	VIEW_ODB=$(FLOW)/6_final.odb VIEW_THREADS=$(NUM_CORES) bash scripts/views.sh
+# the LEF, Liberty, SDC and pin order as built, which sign-off compares, so
+# the views are made ahead of the sign-off run.
+VIEW_INPUTS := $(FLOW)/6_final.odb scripts/views.sh scripts/views.tcl scripts/views_model.sdc \
+               flow/setup.tcl flow/pin_order.txt $(wildcard constraints/*)
+$(eval $(call stamp,views,$(VIEW_INPUTS),))
+build/views/views.txt: $(FLOW)/views.sha
+	VIEW_ODB=$(FLOW)/6_final.odb VIEW_THREADS=$(NUM_CORES) bash scripts/views.sh \
+	    || { rm -f $@; exit 1; }
+
+views: build/views/views.txt
 
 views-commit: views
 	cp build/views/aktau_rcd.lef build/views/aktau_rcd_*.lib build/views/aktau_rcd_*.sdc \

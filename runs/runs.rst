@@ -27,6 +27,7 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 12     Sixth routed database   SIGNOFF FAIL         lost      lost     lost     0         0      lost         reset_fix
 13     Seventh database        SIGNOFF PASS         +55.0     0        +8.2     0         0      8,259        reset_fix
 14     Seventh, rebuilt        SIGNOFF PASS         +54.6     0        +8.2     0         0      8,259        reset_fix
+15     Release database        SIGNOFF PASS         +55.0     0        +8.15    0         0      8,259        release
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
 The fifth and sixth databases failed ``crossings``, ``electrical`` and ``clocks``, and ``clocks``

@@ -10,22 +10,25 @@ modes (`ddr7200`, `ddr4800`, `shift`) on one L-shaped layout. The tester places 
 
 ![Routed aktau_rcd](runs/routed.png)
 
-**Status: SIGNOFF PASS, with every own check passing on the same database.** The grade-switch
+**Status: release 1.0, SIGNOFF PASS from a clean clone, with every own check passing on the same
+database.** The grade-switch
 fault that the project's gate-level simulation found after the first sign-off was fixed in the
 RTL of the clock roots (commits `7b403de` and `fbdedd8`, a change after the freeze made for that
 failing check), the block was rebuilt within the frozen outline, and the whole `signoff` run gave
-SIGNOFF PASS in `ddr7200`, `ddr4800` and `shift` at SS, TT and FF. Open items are listed under
-"Closed and open".
+SIGNOFF PASS in `ddr7200`, `ddr4800` and `shift` at SS, TT and FF. The release run built the
+block from a clean clone with an empty `build/`, and both the whole run and the `--release` run
+gave SIGNOFF PASS on it (run record `runs/release.rst`). Open items are listed under "Closed and
+open".
 
 ## Targets and results
 
-The table gives each target of the specification against the signed-off database, the seventh
-routed one, built by `make finish` from the flow of commit `95f8991` with an empty `build/`, and
-signed off by the whole `signoff` run at commit `7161d57`, with the committed views held to the
-rebuilt ones. Every own check of `make signoff` passed on the same database, each run by `make`
-once its script was committed (run records `runs/reset_fix.rst` and `runs/handoff.rst`, main
-figures in `runs/signoff.csv`). "Own check" names the project's script that measures a figure the
-command does not.
+The table gives each target of the specification against the release database, built by
+`make signoff` from a clean clone of commit `07bf3b0` with an empty `build/` (the flow of commit
+`95f8991`), and signed off by the whole `signoff` run at commit `81c4d17`, which holds that
+database's views. Every own check of `make signoff` passed on the same database (run record
+`runs/release.rst`, main figures in `runs/signoff.csv`, recorded from the first build of the same
+flow and met within 2% by the release run). "Own check" names the project's script that measures
+a figure the command does not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,13 +38,13 @@ command does not.
 | Die | 170.64 um square, notch a quarter | 29,118 um2, L of 21,838.5 um2 | `signoff` figures, floorplan report |
 | Utilization of the L at the start | 53% | 52.4% at the floorplan, 58.9% signed off | floorplan report, own check `make figures` |
 | SLVT share of cells | at most 32% | 9.2% | own check `make figures` |
-| Setup, `ddr7200` / `ddr4800` at SS | 0 | +54.6 / +416.9 ps | `signoff` slack |
-| Hold, every mode, SS / FF | 0 (5 ps kept at FF) | +20.8 / +8.2 ps | `signoff` slack |
-| Core insertion from `clk_phy_a` / `clk_phy_b` at SS | at most 420 ps | 332.7 / 335.2 ps | own check `make figures` |
-| Insertion match at each flop | within 40 ps | 2.5 ps | own check `make figures` |
+| Setup, `ddr7200` / `ddr4800` at SS | 0 | +55.0 / +416.4 ps | `signoff` slack |
+| Hold, every mode, SS / FF | 0 (5 ps kept at FF) | +22.1 / +8.15 ps | `signoff` slack |
+| Core insertion from `clk_phy_a` / `clk_phy_b` at SS | at most 420 ps | 333.2 / 335.1 ps | own check `make figures` |
+| Insertion match at each flop | within 40 ps | 1.9 ps | own check `make figures` |
 | Skew | at most 80 ps | 60.1 ps | own check `make figures`, `signoff` clocks |
-| PHY port registers, early branch | at most 360 ps | at most 331.3 ps | own check `make figures` |
-| Capture between the two roots | 0 | +80.5 ps at FF (fabric root to core) | own check `make capture-timing` |
+| PHY port registers, early branch | at most 360 ps | at most 333.6 ps | own check `make figures` |
+| Capture between the two roots | 0 | +81.6 ps at FF (fabric root to core) | own check `make capture-timing` |
 | Static IR drop per rail | at most 2.5% (design budget 1.5%) | 0.863% VDD, 0.726% VSS | `signoff` ir, own check `make ir-budget` |
 | Power on the workload, TT | report | 52.5 mW | `signoff` power |
 | DRC / LVS / router markers | none | none | `signoff` drc, lvs, routing |
@@ -53,7 +56,7 @@ command does not.
 | Write-leveling latency | at most 5 cycles | 3 cycles | bench `test=leveling` |
 | Core phases at both roots across grade switches and shift | at least 500 ps | 529.3 ps at SS, 543.8 ps at FF | own check `make grade-switch` |
 | No lost or repeated half-burst across grade switches, gate level | none | 120 of 120 reads at the pins at SS and FF, no counter cleared | own check `make grade-switch` |
-| Two instances placed from the views, unedited | routed, no marker | R0 and MY, 0 markers, worst chip hold +18.5 ps at FF | own check `make abstract-test` |
+| Two instances placed from the views, unedited | routed, no marker | R0 and MY, 0 markers, worst chip hold +18.4 ps at FF | own check `make abstract-test` |
 
 The design is flat, so timing has no second level to join. Figures on paths into or out of the
 SRAMs rest on their typical-only timing views and are estimates.
@@ -78,7 +81,10 @@ Closed:
   switch at SS and FF, hold on crossings, clock and layout figures, capture timing, drop against
   1.5%, their planted failures, and the hand-off views with both instances in a scratch chip;
 - the hand-off views (LEF, Liberty per mode at SS, FF and TT, chip SDC per mode, pin order),
-  committed in `views/` as `make views` writes them, and the integration notes.
+  committed in `views/` as `make views` writes them from the release database, and the
+  integration notes;
+- the release run from a clean clone with an empty `build/`: SIGNOFF PASS in the whole run and
+  the `--release` run, and every own check passing.
 
 Open (each stands in `signoff/pending`):
 - mutant 96, the carry into bits 47:36 of the cycle counter, survives the bench: it first acts
@@ -89,8 +95,9 @@ Open (each stands in `signoff/pending`):
   die: on a copy of the signed-off database it took 90 minutes on 4 threads for 2 hold buffers,
   and none was needed for the signed-off database.
 
-Not yet made: the release run from a fresh clone with an empty `build/`, `signoff run --release`
-and the tag `v1.0`.
+Release 1.0 is tagged `v1.0`. Its release run, from a clean clone with an empty `build/`, is
+recorded in `runs/release.rst`. Both the whole `signoff` run and the `--release` run gave
+SIGNOFF PASS. The two open items above are the project's own and are not judged by the command.
 
 Known weaknesses:
 - DRC runs on sampled windows (65 of 324) and the kit has no LVS deck, so LVS traces metal and
@@ -104,8 +111,11 @@ Known weaknesses:
 - at power-up with both PHY enables waking up at 1, `core` may show phases of 40 to 205 ps while
   in reset (review row 23), which no simulation covers, and a reset pin falling inside an opening
   enable flop's capture window (row 22) is not simulated;
-- the routed database does not repeat exactly: the rebuilt seventh database read setup
-  +54.6 ps and FF hold +8.2 ps, against +55.0 ps and +8.15 ps when first built;
+- the route stage does not repeat exactly: from a byte-identical clock-tree database, the
+  detailed placement after its repair mirrored 23,982 instances in the rebuild of the seventh
+  database and 23,983 in the release run. The rebuild read setup +54.6 ps, the first build and
+  the release build +55.0 ps. The views then differ, so a build that routes otherwise fails
+  `rebuilt` until its views are committed;
 - the hand-off Liberty views carry no derate and take the late clock to output at each corner,
   so hold at the chip is slightly optimistic; the scratch chip's DRC covers windows along the
   blocks' edges only.

@@ -178,6 +178,7 @@ model:
 
 clock-test:
 	bash tests/clock_control/run.sh
+	bash tests/clock_control/must_fail.sh
 
 # Routed netlist and parasitics of the timed simulations
 SIM_INPUTS := NETLIST=$(FLOW)/6_final.v ODB=$(FLOW)/6_final.odb SPEF=$(FLOW)/6_final.spef \

@@ -141,15 +141,23 @@ No.  Failing case                          Severity  Fix                        
      ``core`` cycle after the                        is sent until ``seq_grade_ack`` follows      ``grade_active`` change per switch at
      restart on ``phy_a`` at gate                                                                 every insertion; bench run
      level, against two in the plan                                                               ``test=switch``
-22   A reset pin falling inside the        low       The plan names the exception; the gate       Not simulated: the unit models do not
-     capture window of an opening                    closes after its four edges in reset         capture inside a setup window
-     enable flop can open the gate
-     in reset
-23   At power-up with both PHY             low       The plan states that only logic in reset     Not covered: the unit simulation arms
-     enables waking up at 1, two                     sees them, with four whole edges after the   its pulse checks after the power-up reset
-     gates are open at once and                      restart
-     ``core`` shows 40 to 205 ps
-     phases in reset
+22   A reset pin falling inside the        low       The plan names the exception; the gate       Clock-control unit simulation, pin 5 ps
+     capture window of an opening                    passes four or five edges in reset, as a     before the opening edge of each source at
+     enable flop can open the gate                   running source, and closes                   restart, grade switch, shift entry and
+     in reset                                                                                     exit, enable deposited as 0 and as 1, the
+                                                                                                  edge's other flops reset or held: at most
+                                                                                                  5 edges in reset, ``fabric`` shut 20.0 ns
+                                                                                                  after the pin, no phase under 555.5 ps,
+                                                                                                  4 edges in reset after each restart,
+                                                                                                  insertions 0 to 450 ps
+23   At power-up with both PHY             low       The plan states that only logic in reset     Clock-control unit simulation from time 0
+     enables waking up at 1, two                     sees them, with four whole edges after the   with both PHY enables at 1, ``phy_b``
+     gates are open at once and                      restart                                      moved over 556 ps in 24 steps: shortest
+     ``core`` shows phases of 22.8                                                                ``core`` phase 22.8 ps, only with
+     to 205 ps in reset                                                                           ``rst_core_n`` low and the release flops
+                                                                                                  held; both gates shut before the pin
+                                                                                                  rises, 4 ``core`` edges in reset after
+                                                                                                  the restart, none under 555.5 ps after it
 24   One reset alone at power-up,          medium    Both resets are asserted together at         Integration notes, section 5; the bench
      with ``clk_scan`` stopped,                      power-up                                     and the random-start runs assert both
      leaves the other root stopped

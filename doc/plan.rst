@@ -242,9 +242,10 @@ flip-flops on its own clock. ``core_reset`` is asserted when ``rst_core_n`` fall
 that drives ``core`` keeps running for five more of its own edges, so ``core`` logic sees at least
 four edges in reset, and then closes its gate through its own flip-flops. The ``scan`` gates close
 at once. A reset never opens a gate, except where the pin falls inside the capture window of a
-source's enable flip-flop as it opens. That gate then closes after its four edges in reset. After
+source's enable flip-flop as it opens. That gate then passes four or five edges in reset, no more
+than a running source, and closes. After
 ``rst_core_n`` rises the mux restarts on ``phy_a`` (``scan`` in test mode), and ``core_reset`` is
-released on the fourth ``core`` edge after the restart, 8 to 9 ns after the pin. The release is
+released on the fourth ``core`` edge after the restart, 7.8 to 9.3 ns after the pin. The release is
 set by the first running flag that ``core`` sees after the pin, in a flip-flop that the pin
 clears through a reset synchronizer of its own, released on the second ``core`` edge after the
 restart, the first at which a running flag can be seen. The running flags can therefore release the reset but never assert it again. At a change

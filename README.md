@@ -70,7 +70,7 @@ Closed:
   changed after the freeze only in the clock roots' reset release (`7b403de`, `fbdedd8`);
 - two Murphi models of the command protocol and the time wheel (`make model`);
 - the self-checking testbench of eleven runs, the clock-root unit simulation with the tree's
-  insertion, the four-state simulation of the RTL and the synthesized netlist, and the cycle
+  insertion (with power-up and capture-window cases and their planted faults), the four-state simulation of the RTL and the synthesized netlist, and the cycle
   counter's carries (`make cycle-carry`);
 - constraints for the three modes and for capture;
 - the flow to GDS within the frozen outline: synthesis, scan swap, floorplan, power grid,
@@ -108,9 +108,10 @@ Known weaknesses:
 - the four-state simulation of the netlist is zero-delay, and 6,248 of 10,265 flops still hold
   an unknown value after the drain (payload read only under a reset valid flag, and registers
   that capture the unknown inputs); it judges the outputs and the SRAM enables, not those flops;
-- at power-up with both PHY enables waking up at 1, `core` may show phases of 40 to 205 ps while
-  in reset (review row 23), which no simulation covers, and a reset pin falling inside an opening
-  enable flop's capture window (row 22) is not simulated;
+- review rows 22 and 23 are covered only by the clock-root unit simulation, at zero delay with
+  the tree's insertion as a transport delay. At power-up with both PHY enables open it shows
+  `core` phases down to 22.8 ps while in reset, and the outcome of an enable flop's capture
+  window is deposited by the testbench, since the cell models have no timing checks;
 - the route stage does not repeat exactly: from a byte-identical clock-tree database, the
   detailed placement after its repair mirrored 23,982 instances in the rebuild of the seventh
   database and 23,983 in the release run. The rebuild read setup +54.6 ps, the first build and

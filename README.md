@@ -129,7 +129,7 @@ Icarus Verilog 13 and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts a
 | Command | Does |
 |---|---|
 | `make ci` | The test command: the lock, design, bench, coverage and mutant checks of `signoff`, the clock-root, four-state and cycle-carry simulations, the flow through placement and scan stitching with its checks and the floorplan and scan rules, and `signoff run --early` |
-| `make signoff` | Every stage to GDS, the whole `signoff` run, then every own check (`scripts/own_checks.sh`) |
+| `make signoff` | Every stage to GDS, the hand-off views, the whole `signoff` run, then every own check (`scripts/own_checks.sh`) |
 | `make place` | Synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/flow/` |
 | `make cts route finish` | Clock tree, hold of the test modes, routing and GDS |
 | `make scan-shift hold-crossings figures capture-timing ir-budget check-cases grade-switch` | The own checks of the final database, one at a time |

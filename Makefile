@@ -25,7 +25,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch clean-flow cycle-carry sim-cases views-commit FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch reference-pins clean-flow cycle-carry sim-cases views-commit FORCE
 
 all: place
 
@@ -204,6 +204,21 @@ build/views/views.txt: $(FLOW)/views.sha
 	    || { rm -f $@; exit 1; }
 
 views: build/views/views.txt
+
+# The reference registers of the port budgets, chosen on the final database
+# with the views' SPEF. Run by hand after a release build, like views-commit:
+# the file is an input of the sign-off constraints, never of the flow.
+reference-pins: views
+	mkdir -p build/reference
+	rm -f build/reference/offsets_*.txt
+	for mode in ddr7200 ddr4800 shift; do for corner in ss ff tt; do \
+	    echo "$$mode $$corner"; done; done | \
+	xargs -P $(NUM_CORES) -L 1 sh -c 'REF_STEP=measure REF_MODE=$$0 REF_CORNER=$$1 \
+	    REF_ODB=$(FLOW)/6_final.odb REF_SPEF=build/views/aktau_rcd_$$1.spef REF_OUT=build/reference \
+	    NUM_CORES=1 openroad -no_splash -no_init -threads 1 -exit scripts/reference_pins.tcl \
+	    > build/reference/$$0_$$1.log 2>&1 || { tail -5 build/reference/$$0_$$1.log; exit 255; }'
+	REF_STEP=pick REF_OUT=build/reference REF_ODB=$(FLOW)/6_final.odb \
+	    tclsh scripts/reference_pins.tcl
 
 views-commit: views
 	cp build/views/aktau_rcd.lef build/views/aktau_rcd_*.lib build/views/aktau_rcd_*.sdc \

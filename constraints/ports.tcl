@@ -38,8 +38,65 @@ if {$mode ne "shift"} {
 
 source /opt/signoff/sdc.tcl
 
-set core_outside        [at_mean_arrival core]
-set fabric_root_outside [at_mean_arrival fabric_root]
+# Port budgets count from the mean register arrival of their clock, given as
+# one register's clock pin (-reference_pin). The register nearest the mean
+# changes with any small change of routing, so the sign-off and hand-off
+# constraints name a register of each clock from reference_pins.txt beside
+# this file, chosen on the release database as the one nearest the mean in
+# every mode and corner. It stands while its rising arrival lies within
+# 1 ps of the mean at each corner of the session; otherwise, and before the
+# tree, the budget refers to the register nearest the mean, and the session
+# says so. The flow's own sessions (::reference_nearest set) always take the
+# nearest register, so the file is no input of the flow.
+set reference_file [file join [file dirname [info script]] reference_pins.txt]
+
+proc reference_of {clock} {
+    global reference_file
+    if {[info exists ::reference_nearest] && $::reference_nearest} {
+        return [at_mean_arrival $clock]
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [at_mean_arrival $clock]
+    }
+    set register ""
+    if {[file exists $reference_file]} {
+        set channel [open $reference_file]
+        foreach line [split [read $channel] \n] {
+            if {[llength $line] == 2 && [lindex $line 0] eq $name} {
+                set register [lindex $line 1]
+            }
+        }
+        close $channel
+    }
+    set reason "names no register of $name"
+    if {$register ne ""} {
+        set reason "names $register, which $name does not reach"
+        dict for {pin corners} $pins {
+            if {[string map {\\ ""} [get_full_name [$pin instance]]] ne $register} {
+                continue
+            }
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $rising $name]} {
+                break
+            }
+            set off 0.0
+            dict for {corner time} [dict get $rising $name] {
+                set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+            }
+            if {$off <= 1e-12} {
+                return [list -clock $name -reference_pin $pin]
+            }
+            set reason [format "names %s, %.2f ps from the mean" $register [expr {$off * 1e12}]]
+            break
+        }
+    }
+    puts "reference_of: reference_pins.txt $reason, so $name takes the register nearest the mean"
+    return [at_mean_arrival $clock]
+}
+
+set core_outside        [reference_of core]
+set fabric_root_outside [reference_of fabric_root]
 
 # ============================================================================
 # PHY command/address, data and alert
@@ -133,7 +190,7 @@ if {$mode eq "flow"} {
     # No hold check on a quasi-static input
     set_false_path -hold -from [get_ports scan_en]
 } else {
-    set scan_outside [at_mean_arrival scan]
+    set scan_outside [reference_of scan]
     set_input_delay {*}$scan_outside -max $half_scan $test_inputs
     set_input_delay {*}$scan_outside -min 0.0        $test_inputs
 }

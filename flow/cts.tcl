@@ -241,9 +241,13 @@ foreach pin $macro_pins {
     }
     # The macro gets a buffer of its own beside the leaf buffer, fed from the
     # same net. Hung on the leaf itself, its pin load made that leaf's flops
-    # the latest of the tree and took the skew from 80 to 92 ps.
+    # the latest of the tree and took the skew from 80 to 92 ps. The SRAM
+    # clock pin is 25 fF (0.025 in the macro's pF units), as much as a leaf
+    # of 30 flops: a BUFx4 took 47.7 ps with a 77 ps slew into it and
+    # clocked the SRAMs 14 to 21 ps after the latest flop (334.7 to 349.3 ps
+    # against 328.3 at placement). The buffer is the trunk's BUFx12f.
     set feed   [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] \
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
                     clkbuf_macro_[llength $macro_buffers]]
     set branch [odb::dbNet_create $block clknet_macro_[llength $macro_buffers]]
     $branch setSigType CLOCK

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 
 # ECO_SDC names the mode whose misses are mended, by default the flow's
 if {[info exists ::env(ECO_SDC)]} {
+    set ::reference_nearest 1
     read_sdc $::env(ECO_SDC)
 } else {
     read_constraints

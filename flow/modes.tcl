@@ -14,6 +14,7 @@ set mode   [file rootname [file tail $::env(MODES_SDC)]]
 
 load_corners $input
 set ::clock_tree_built 1
+set ::reference_nearest 1
 read_sdc $::env(MODES_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -103,6 +103,67 @@ proc legalize {} {
 }
 
 # ============================================================================
+# Checkpoints for repeat runs
+# ============================================================================
+
+# With FLOW_PROBE_DIR set, checkpoint NAME writes the database's instances
+# (name, master, origin, orientation, status), every net's pins and wires,
+# and the worst slack of each corner to NAME.* there, with a sha256 of each
+# in digest.txt. Two runs of a stage from the same input are then compared
+# step by step. Without FLOW_PROBE_DIR it does nothing.
+proc checkpoint {name} {
+    if {![info exists ::env(FLOW_PROBE_DIR)]} {
+        return
+    }
+    set dir $::env(FLOW_PROBE_DIR)
+    file mkdir $dir
+    set block [ord::get_db_block]
+    set lines {}
+    foreach inst [$block getInsts] {
+        lappend lines [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                           [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    set channel [open $dir/$name.insts w]
+    puts $channel [join [lsort $lines] \n]
+    close $channel
+    set lines {}
+    set wires {}
+    foreach net [$block getNets] {
+        set pins [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+        set rule [$net getNonDefaultRule]
+        set rule [expr {$rule eq "NULL" ? "-" : [$rule getName]}]
+        lappend lines [list [$net getName] [$net getSigType] $rule {*}$pins]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            lappend wires [list [$net getName] [$wire getLength] [$wire length]]
+        }
+    }
+    set channel [open $dir/$name.nets w]
+    puts $channel [join [lsort $lines] \n]
+    puts $channel [join [lsort $wires] \n]
+    close $channel
+    set channel [open $dir/$name.slack w]
+    foreach scene [sta::scenes] {
+        puts $channel [format "%s setup %.4f hold %.4f" $scene \
+            [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+    }
+    close $channel
+    set kinds {insts nets slack}
+    if {[grt::have_routes]} {
+        write_guides $dir/$name.guide
+        lappend kinds guide
+    }
+    set digest [open $dir/digest.txt a]
+    foreach kind $kinds {
+        set sum [lindex [exec sha256sum $dir/$name.$kind] 0]
+        puts $digest [format "%-32s %-6s %s" $name $kind $sum]
+    }
+    close $digest
+}
+
+# ============================================================================
 # Clock arrivals
 # ============================================================================
 

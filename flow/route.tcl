@@ -4,9 +4,10 @@
 source flow/setup.tcl
 source flow/report.tcl
 
-# ROUTE_STAGE = detailed restarts from the saved global routes
+# ROUTE_STAGE = detailed restarts from the saved global routes, and
+# global_only stops once they are saved
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
-if {$stage eq "global"} {
+if {$stage in {global global_only}} {
     load_corners $flow_dir/4_cts.odb
 } else {
     load_corners $flow_dir/5_1_grt.odb
@@ -17,8 +18,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+checkpoint route_0_loaded
 
-if {$stage eq "global"} {
+if {$stage in {global global_only}} {
 
 # ============================================================================
 # Global routing
@@ -40,15 +42,18 @@ set_global_routing_layer_adjustment M7 0.10
 # The router stops on overflow that its rip-up rounds cannot remove. Its
 # routes are then kept for a look at the congestion map.
 pin_access
+checkpoint route_1_pin_access
 if {[catch {global_route -congestion_iterations 100 -verbose \
                 -congestion_report_file $report_dir/5_1_grt_congestion.rpt} message]} {
     write_db $flow_dir/5_1_grt_failed.odb
     error $message
 }
 
+checkpoint route_2_global_route
 set report [open $report_dir/5_1_grt.txt w]
 estimate_parasitics -global_routing
 report_slack $report routed
+checkpoint route_3_estimate
 
 # ============================================================================
 # Repair on global-route parasitics
@@ -59,14 +64,20 @@ global_route -start_incremental
 # Extraction after detailed routing raised the slew of high-fanout buffer
 # nets by 5% on most nets and by up to 24% on an 85-sink net (338 ps against
 # the 320 ps limit), so slew keeps a margin of 30%
+checkpoint route_4_start_incremental
 repair_design -slew_margin 30 -cap_margin 10
+checkpoint route_5_repair_design
 repair_timing -setup -setup_margin 5 -verbose
+checkpoint route_6_repair_setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
+checkpoint route_7_repair_hold
 set_cell_choice
 legalize
+checkpoint route_8_legalize
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+checkpoint route_9_end_incremental
 
 estimate_parasitics -global_routing
 report_slack $report repaired
@@ -91,6 +102,9 @@ close $report
 if {$worst < -30.0} {
     error [format "setup at global route is %.1f ps, too far for detailed routing" $worst]
 }
+if {$stage eq "global_only"} {
+    exit
+}
 
 }
 
@@ -99,6 +113,7 @@ if {$worst < -30.0} {
 # ============================================================================
 
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+checkpoint route_10_detailed_route
 
 check_antennas -report_file $report_dir/5_2_route_antennas.txt
 

@@ -77,6 +77,9 @@ proc load_design {odb} {
     set_parasitics
 }
 
+# The flow's sessions refer port budgets to the register nearest the mean
+# arrival (ports.tcl), so the sign-off reference registers are no flow input
 proc read_constraints {} {
+    set ::reference_nearest 1
     read_sdc $::env(SDC_FILE)
 }

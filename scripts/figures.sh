@@ -26,21 +26,25 @@ rm -f "$out"/figures*.txt "$out"/latency_*.txt "$out"/*.log
 # Sessions
 # ============================================================================
 
-# One mode and one corner a session, the two modes side by side on a thread each
+# One mode and one corner a session, side by side on a thread each
 failed=0
 pids=()
 for mode in ddr7200 ddr4800; do
-    FIGURES_STEP=$mode openroad -no_splash -no_init -threads 1 -exit scripts/figures.tcl \
-        > "$out/$mode.log" 2>&1 &
-    pids+=($!)
+    for corner in ss ff; do
+        FIGURES_STEP=$mode FIGURES_CORNER=$corner openroad -no_splash -no_init -threads 1 -exit \
+            scripts/figures.tcl > "$out/${mode}_$corner.log" 2>&1 &
+        pids+=($!)
+    done
 done
 for pid in "${pids[@]}"; do
     wait "$pid" || failed=1
 done
 
 if [ "$failed" -eq 0 ]; then
-    FIGURES_STEP=match openroad -no_splash -no_init -threads 1 -exit scripts/figures.tcl \
-        > "$out/match.log" 2>&1 || failed=1
+    for corner in ss ff; do
+        FIGURES_STEP=match FIGURES_CORNER=$corner openroad -no_splash -no_init -threads 1 -exit \
+            scripts/figures.tcl > "$out/match_$corner.log" 2>&1 || failed=1
+    done
 fi
 
 for log in "$out"/*.log; do
@@ -54,16 +58,19 @@ done
 # Verdict
 # ============================================================================
 
-required="utilization_l slvt_share_cells core_registers_both_modes core_match_worst
-          fabric_insertion_max fabric_skew"
-for mode in ddr7200 ddr4800; do
-    for key in core_tree_cells phy_ports_unregistered port_registers core_insertion_max \
-               core_skew port_insertion_max; do
-        required="$required ${mode}_$key"
+required="utilization_l slvt_share_cells fabric_insertion_max fabric_skew"
+for tag in "" _ff; do
+    required="$required core_registers_both_modes$tag core_match_worst$tag"
+    for mode in ddr7200 ddr4800; do
+        for key in core_tree_cells phy_ports_unregistered port_registers core_insertion_max \
+                   core_skew core_skew_flops macro_insertion_max port_insertion_max; do
+            required="$required ${mode}${tag}_$key"
+        done
     done
 done
 
 cat "$out"/figures_ddr7200.txt "$out"/figures_ddr4800.txt "$out"/figures_match.txt \
+    "$out"/figures_ddr7200_ff.txt "$out"/figures_ddr4800_ff.txt "$out"/figures_match_ff.txt \
     > "$out/figures.txt" 2>/dev/null
 grep "^PARASITICS" "$out/figures.txt" | sort -u
 grep "^FIGURE" "$out/figures.txt"

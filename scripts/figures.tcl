@@ -27,7 +27,15 @@ set slvt_bar      [bar slvt_max      32.0]
 set step    $::env(FIGURES_STEP)
 set out_dir $::env(FIGURES_OUT)
 set odb     $::env(FIGURES_ODB)
-set results [open $out_dir/figures_$step.txt w]
+
+# A mode's session loads one corner: SS (the default) or FF. The FF keys
+# carry the mode's name and _ff, and its files end in _ff.
+set corner [expr {[info exists ::env(FIGURES_CORNER)] ? $::env(FIGURES_CORNER) : "ss"}]
+if {$corner ni {ss ff}} {
+    error "FIGURES_CORNER is ss or ff, not $corner"
+}
+set tag     [expr {$corner eq "ss" ? "" : "_$corner"}]
+set results [open $out_dir/figures_$step$tag.txt w]
 
 # One line per figure: key, value, bar, verdict and the database
 proc figure {key value unit bar_text ok} {
@@ -53,13 +61,13 @@ proc spread {values} {
 # Match of the two grades
 # ============================================================================
 
-# Both mode sessions have written every core register's arrival. Nothing
-# here needs the database.
+# Both mode sessions of the corner have written the arrival at every sink of
+# core, flops and SRAM clock pins. Nothing here needs the database.
 if {$step eq "match"} {
     foreach mode {ddr7200 ddr4800} {
-        set file [open $out_dir/latency_$mode.txt]
+        set file [open $out_dir/latency_$mode$tag.txt]
         foreach line [split [read $file] \n] {
-            if {[llength $line] == 4 && [lindex $line 0] eq "core" && [lindex $line 1] ne "macros"} {
+            if {[llength $line] == 4 && [lindex $line 0] eq "core"} {
                 set arrival($mode,[lindex $line 2]) [lindex $line 3]
             }
         }
@@ -82,9 +90,9 @@ if {$step eq "match"} {
         }
     }
 
-    figure core_registers_both_modes [llength $names] "" "all" [expr {$missing == 0 && [llength $names] > 0}]
+    figure core_registers_both_modes$tag [llength $names] "" "all" [expr {$missing == 0 && [llength $names] > 0}]
     if {$worst >= 0.0} {
-        figure core_match_worst [format %.1f $worst] ps "<= $match_bar" [expr {$worst <= $match_bar}]
+        figure core_match_worst$tag [format %.1f $worst] ps "<= $match_bar" [expr {$worst <= $match_bar}]
         puts "worst match at $worst_name"
     }
     close $results
@@ -97,7 +105,20 @@ if {$step eq "match"} {
 
 set mode $step
 source flow/setup.tcl
-load_design $odb
+if {$corner eq "ss"} {
+    load_design $odb
+} else {
+    foreach vt $vt_list {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
+        }
+    }
+    read_liberty $lib_dir/fakeram_256x64.lib
+    read_liberty $lib_dir/fakeram7_128x64.lib
+    read_db $odb
+    set_cell_choice
+    set_parasitics
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -106,9 +127,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # extract_parasitics alone leaves every driver unannotated.
 if {[grt::have_detailed_route $block]} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/extracted_$step.spef
-    read_spef  $out_dir/extracted_$step.spef
-    file delete $out_dir/extracted_$step.spef
+    write_spef $out_dir/extracted_$step$tag.spef
+    read_spef  $out_dir/extracted_$step$tag.spef
+    file delete $out_dir/extracted_$step$tag.spef
     set parasitics "extracted (rcx_patterns.rules)"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
@@ -128,14 +149,14 @@ set_propagated_clock [all_clocks]
 sta::redirect_string_begin
 report_parasitic_annotation
 regexp {Found (\d+) unannotated drivers} [sta::redirect_string_end] -> unannotated
-figure ${mode}_unannotated_drivers $unannotated "" "-" report
+figure ${mode}${tag}_unannotated_drivers $unannotated "" "-" report
 
 # ============================================================================
 # Area and threshold voltage
 # ============================================================================
 
 # Fillers and tap cells are left out, and the L is three quarters of the die
-if {$mode eq "ddr7200"} {
+if {$mode eq "ddr7200" && $corner eq "ss"} {
     set cell_area  0.0
     set macro_area 0.0
     set cells      0
@@ -209,7 +230,7 @@ while {[llength $nets]} {
     }
     set nets $next
 }
-figure ${mode}_core_tree_cells $tree_cells "" ">= 1" [expr {$tree_cells >= 1}]
+figure ${mode}${tag}_core_tree_cells $tree_cells "" ">= 1" [expr {$tree_cells >= 1}]
 
 # ============================================================================
 # PHY port registers
@@ -263,13 +284,13 @@ dict for {port names} $port_candidates {
         lappend bare_ports $port
     }
 }
-figure ${mode}_phy_ports_unregistered [llength $bare_ports] "" "0" \
+figure ${mode}${tag}_phy_ports_unregistered [llength $bare_ports] "" "0" \
     [expr {[dict size $port_candidates] > 0 && [llength $bare_ports] == 0}]
 if {[llength $bare_ports]} {
     puts "PHY ports without a core register: [lrange $bare_ports 0 19]"
 }
 
-set dump [open $out_dir/latency_$mode.txt w]
+set dump [open $out_dir/latency_$mode$tag.txt w]
 foreach clock {core fabric_root} {
     set table($clock,registers) {}
     set table($clock,ports)     {}
@@ -298,41 +319,47 @@ foreach clock {core fabric_root} {
 close $dump
 
 set port_count [llength $table(core,ports)]
-figure ${mode}_port_registers $port_count "" ">= 1" [expr {$port_count > 0}]
+figure ${mode}${tag}_port_registers $port_count "" ">= 1" [expr {$port_count > 0}]
 
 # ============================================================================
 # Core figures
 # ============================================================================
 
+# The SRAM clock pins are sinks of the core tree like the flops, so the
+# skew is judged over both. The flops' own spread is reported beside it.
+set sinks [concat $table(core,registers) $table(core,macros)]
+if {[llength $sinks]} {
+    lassign [spread $sinks] low high mean
+    figure ${mode}${tag}_core_sinks          [llength $sinks] "" "-" report
+    figure ${mode}${tag}_core_insertion_min  [format %.1f $low]  ps "-" report
+    figure ${mode}${tag}_core_insertion_mean [format %.1f $mean] ps "-" report
+    figure ${mode}${tag}_core_insertion_max  [format %.1f $high] ps "<= $insertion_bar" [expr {$high <= $insertion_bar}]
+    figure ${mode}${tag}_core_skew [format %.1f [expr {$high - $low}]] ps "<= $skew_bar" \
+        [expr {$high - $low <= $skew_bar}]
+}
 if {[llength $table(core,registers)]} {
     lassign [spread $table(core,registers)] low high mean
-    figure ${mode}_core_registers   [llength $table(core,registers)] "" "-" report
-    figure ${mode}_core_insertion_min  [format %.1f $low]  ps "-" report
-    figure ${mode}_core_insertion_mean [format %.1f $mean] ps "-" report
-    figure ${mode}_core_insertion_max  [format %.1f $high] ps "<= $insertion_bar" [expr {$high <= $insertion_bar}]
-    figure ${mode}_core_skew [format %.1f [expr {$high - $low}]] ps "<= $skew_bar" \
-        [expr {$high - $low <= $skew_bar}]
+    figure ${mode}${tag}_core_registers   [llength $table(core,registers)] "" "-" report
+    figure ${mode}${tag}_flop_insertion_min [format %.1f $low]  ps "-" report
+    figure ${mode}${tag}_flop_insertion_max [format %.1f $high] ps "-" report
+    figure ${mode}${tag}_core_skew_flops  [format %.1f [expr {$high - $low}]] ps "-" report
+}
+if {[llength $table(core,macros)]} {
+    lassign [spread $table(core,macros)] low high mean
+    figure ${mode}${tag}_macro_insertion_min [format %.1f $low]  ps "-" report
+    figure ${mode}${tag}_macro_insertion_max [format %.1f $high] ps "-" report
 }
 if {$port_count} {
     lassign [spread $table(core,ports)] low high mean
-    figure ${mode}_port_insertion_min [format %.1f $low]  ps "-" report
-    figure ${mode}_port_insertion_max [format %.1f $high] ps "<= $port_bar" [expr {$high <= $port_bar}]
-}
-# The SRAM clock pins hang on register leaves, so their skew is reported
-# beside the registers' own
-if {[llength $table(core,macros)]} {
-    lassign [spread $table(core,macros)] low high mean
-    figure ${mode}_macro_insertion_min [format %.1f $low]  ps "-" report
-    figure ${mode}_macro_insertion_max [format %.1f $high] ps "-" report
-    lassign [spread [concat $table(core,registers) $table(core,macros)]] low high mean
-    figure ${mode}_core_skew_with_macros [format %.1f [expr {$high - $low}]] ps "-" report
+    figure ${mode}${tag}_port_insertion_min [format %.1f $low]  ps "-" report
+    figure ${mode}${tag}_port_insertion_max [format %.1f $high] ps "<= $port_bar" [expr {$high <= $port_bar}]
 }
 
 # ============================================================================
 # Fabric tree
 # ============================================================================
 
-if {$mode eq "ddr7200" && [llength $table(fabric_root,registers)]} {
+if {$mode eq "ddr7200" && $corner eq "ss" && [llength $table(fabric_root,registers)]} {
     lassign [spread $table(fabric_root,registers)] low high mean
     figure fabric_registers      [llength $table(fabric_root,registers)] "" "-" report
     figure fabric_insertion_min  [format %.1f $low]  ps "-" report

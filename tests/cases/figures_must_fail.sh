@@ -36,4 +36,25 @@ expect_fail tight_insertion 'ddr7200_core_insertion_max' FIGURES_ODB="$odb" FIGU
 # Placed database, no clock tree yet
 expect_fail no_tree 'ddr7200_core_tree_cells' FIGURES_ODB="$unbuilt"
 
+# One SRAM clocked late by a hold buffer in place of its clock buffer: the
+# core skew counts the SRAM clock pins, so it fails while the flops' own
+# spread passes the bar
+late=build/figures/case_late_sram.odb
+if ! CASE_IN="$odb" CASE_OUT="$late" \
+        openroad -no_splash -no_init -threads 1 -exit tests/cases/figures_late_sram.tcl \
+        > build/figures/case_late_sram.log 2>&1; then
+    echo "FAIL late_sram: the bad database was not written"
+    failed=1
+else
+    expect_fail late_sram 'ddr7200_core_skew' FIGURES_ODB="$late"
+    flops=$(awk '$1 == "FIGURE" && $2 == "ddr7200_core_skew_flops" {print $3}' \
+                build/figures/case_late_sram/figures.txt)
+    if [ -z "$flops" ] || ! awk -v v="$flops" 'BEGIN {exit !(v <= 80.0)}'; then
+        echo "FAIL late_sram: the flops' own spread is '$flops', so the case does not isolate the SRAM"
+        failed=1
+    else
+        echo "PASS late_sram: flops alone $flops ps"
+    fi
+fi
+
 exit $failed

@@ -75,7 +75,7 @@ $(eval $(call stamp,3_1_global,$(FLOW)/2_floorplan.odb flow/global_place.tcl flo
 $(FLOW)/3_1_global.odb: $(FLOW)/3_1_global.sha
 	$(call run_stage,3_1_global,$(OPENROAD) flow/global_place.tcl)
 
-$(eval $(call stamp,3_place,$(FLOW)/3_1_global.odb flow/place.tcl flow/stitch.tcl flow/setup.tcl $(SDC_INPUTS),))
+$(eval $(call stamp,3_place,$(FLOW)/3_1_global.odb flow/place.tcl flow/stitch.tcl flow/setup.tcl flow/report.tcl $(SDC_INPUTS),))
 $(FLOW)/3_place.odb: $(FLOW)/3_place.sha
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
 

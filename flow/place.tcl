@@ -2,6 +2,7 @@
 # place.tcl : port buffers, repair, spares and detailed placement
 # ============================================================================
 source flow/setup.tcl
+source flow/report.tcl
 
 load_design $flow_dir/3_1_global.odb
 read_constraints
@@ -142,7 +143,7 @@ foreach region [$block getRegions] {
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # ============================================================================

@@ -93,12 +93,93 @@ proc move_inside {} {
     }
 }
 
+# Mirrors cells about their vertical axis where that shortens their nets, as
+# optimize_mirroring does, but in an order that the database fixes. The
+# command orders nets of equal length as they lie in memory, so two runs
+# from the same database mirrored 23,983 and 23,982 instances, and routing
+# differed from there on. Here nets are taken longest first, and nets of
+# equal length by name; nets of more than 100 pins and supplies are left
+# out. A candidate is an unfixed core cell with a pin on the edge of such a
+# net's box, taken once, in that order. Each candidate is mirrored and kept
+# so unless the length of its nets grew.
+proc mirror_cells {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nets  {}
+    set counted [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+            continue
+        }
+        set box [$net getTermBBox]
+        lappend nets [list [expr {[$box dx] + [$box dy]}] [$net getName] $net]
+        dict set counted [$net getName] 1
+    }
+    set nets [lsort -integer -decreasing -index 0 [lsort -index 1 $nets]]
+
+    set candidates {}
+    set seen [dict create]
+    foreach item $nets {
+        lassign $item - - net
+        set box [$net getTermBBox]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]] || ![[$inst getMaster] isCore] || [$inst isFixed]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+                dict set seen [$inst getName] 1
+                lappend candidates $inst
+            }
+        }
+    }
+
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    set before_total 0
+    set after_total  0
+    set mirrored 0
+    foreach inst $candidates {
+        set own {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $counted [$net getName]] && $net ni $own} {
+                lappend own $net
+            }
+        }
+        set before 0
+        foreach net $own {
+            set box [$net getTermBBox]
+            incr before [expr {[$box dx] + [$box dy]}]
+        }
+        set orient [$inst getOrient]
+        if {![dict exists $mirror $orient]} {
+            continue
+        }
+        $inst setLocationOrient [dict get $mirror $orient]
+        set after 0
+        foreach net $own {
+            set box [$net getTermBBox]
+            incr after [expr {[$box dx] + [$box dy]}]
+        }
+        if {$after > $before} {
+            $inst setLocationOrient $orient
+        } else {
+            incr mirrored
+            incr before_total $before
+            incr after_total  $after
+        }
+    }
+    puts [format "mirror_cells: %d of %d candidates mirrored, their nets %.1f um shorter" \
+              $mirrored [llength $candidates] [expr {($before_total - $after_total) / double($dbu)}]]
+}
+
 proc legalize {} {
     move_inside
     join_regions
     set_placement_padding -global -left 0 -right 0
     detailed_placement
-    optimize_mirroring
+    mirror_cells
     check_placement -verbose
 }
 

@@ -481,6 +481,30 @@ if {$step eq "summary"} {
     }
     puts $output ""
 
+    # Reference registers of the port budgets in each SDC, and whether they
+    # are the ones that constraints/reference_pins.txt names
+    set named {}
+    if {[file exists constraints/reference_pins.txt]} {
+        foreach line [split [read_text constraints/reference_pins.txt] \n] {
+            if {[llength $line] == 2 && ![string match #* $line]} {
+                lappend named [lindex $line 1]
+            }
+        }
+    }
+    puts $output "Reference registers of the port budgets (-reference_pin), against those that"
+    puts $output "constraints/reference_pins.txt names:"
+    foreach mode $modes {
+        set file $view_dir/aktau_rcd_$mode.sdc
+        if {![file exists $file]} {
+            continue
+        }
+        set pins [lsort -unique [lmap {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)/CLK\}\]} [read_text $file]] {set pin}]]
+        foreach pin $pins {
+            puts $output [format "   %-8s %-56s %s" $mode $pin [expr {$pin in $named ? "named" : "nearest the mean, not named"}]]
+        }
+    }
+    puts $output ""
+
     # One DQ port of every view
     puts $output "Liberty figures of bit 0 of DQ against the mode's clock pin, in ps. Clock to output"
     puts $output "is taken at the port load (4 fF, 10 fF in shift). Setup and hold are the greater of"

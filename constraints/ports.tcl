@@ -41,16 +41,16 @@ source /opt/signoff/sdc.tcl
 # Port budgets count from the mean register arrival of their clock, given as
 # one register's clock pin (-reference_pin). The register nearest the mean
 # changes with any small change of routing, so the sign-off and hand-off
-# constraints name a register of each clock from reference_pins.txt beside
-# this file, chosen on the release database as the one nearest the mean in
-# every mode and corner. It stands while its rising arrival lies within
+# constraints name a register of each clock and mode from reference_pins.txt
+# beside this file, chosen on the release database as the one nearest the
+# mean at every corner. It stands while its rising arrival lies within
 # 1 ps of the mean at each corner of the session; otherwise, and before the
 # tree, the budget refers to the register nearest the mean, and the session
 # says so. The flow's own sessions (::reference_nearest set) always take the
 # nearest register, so the file is no input of the flow.
 set reference_file [file join [file dirname [info script]] reference_pins.txt]
 
-proc reference_of {clock} {
+proc reference_of {clock mode} {
     global reference_file
     if {[info exists ::reference_nearest] && $::reference_nearest} {
         return [at_mean_arrival $clock]
@@ -63,13 +63,13 @@ proc reference_of {clock} {
     if {[file exists $reference_file]} {
         set channel [open $reference_file]
         foreach line [split [read $channel] \n] {
-            if {[llength $line] == 2 && [lindex $line 0] eq $name} {
-                set register [lindex $line 1]
+            if {[llength $line] == 3 && [lindex $line 0] eq $mode && [lindex $line 1] eq $name} {
+                set register [lindex $line 2]
             }
         }
         close $channel
     }
-    set reason "names no register of $name"
+    set reason "names no register of $name in $mode"
     if {$register ne ""} {
         set reason "names $register, which $name does not reach"
         dict for {pin corners} $pins {
@@ -95,8 +95,8 @@ proc reference_of {clock} {
     return [at_mean_arrival $clock]
 }
 
-set core_outside        [reference_of core]
-set fabric_root_outside [reference_of fabric_root]
+set core_outside        [reference_of core $mode]
+set fabric_root_outside [reference_of fabric_root $mode]
 
 # ============================================================================
 # PHY command/address, data and alert
@@ -190,7 +190,7 @@ if {$mode eq "flow"} {
     # No hold check on a quasi-static input
     set_false_path -hold -from [get_ports scan_en]
 } else {
-    set scan_outside [reference_of scan]
+    set scan_outside [reference_of scan $mode]
     set_input_delay {*}$scan_outside -max $half_scan $test_inputs
     set_input_delay {*}$scan_outside -min 0.0        $test_inputs
 }

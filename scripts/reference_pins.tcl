@@ -5,58 +5,62 @@
 # REF_STEP = measure: one session a mode and corner. It writes, for every
 # register of core, fabric_root and scan, the offset of its rising clock
 # arrival from the clock's mean at that corner, in ps.
-# REF_STEP = pick: for each clock, the register whose largest offset over
-# every mode and corner is least, written to constraints/reference_pins.txt.
+# REF_STEP = pick: for each mode and clock, the register whose largest offset
+# over SS, FF and TT is least, written to constraints/reference_pins.txt. The
+# modes need registers of their own: in shift, core reaches 4,197 registers
+# against 9,983 in the DDR modes, so its mean lies elsewhere.
 set step    $::env(REF_STEP)
 set out_dir $::env(REF_OUT)
 
 if {$step eq "pick"} {
-    array set worst {}
-    set seen {}
-    set sessions 0
-    foreach file [lsort [glob -nocomplain $out_dir/offsets_*.txt]] {
-        incr sessions
-        set channel [open $file]
-        foreach line [split [read $channel] \n] {
-            if {[llength $line] != 3} {
-                continue
-            }
-            lassign $line clock register offset
-            set key $clock,$register
-            set offset [expr {abs($offset)}]
-            if {![info exists worst($key)] || $offset > $worst($key)} {
-                set worst($key) $offset
-            }
-            dict incr seen $key
-        }
-        close $channel
-    }
-    if {$sessions != 9} {
-        error "found $sessions of 9 measuring sessions in $out_dir"
-    }
     set lines {}
-    foreach clock {core fabric_root scan} {
-        # Only registers that every session of the clock measured
-        set most 0
-        foreach key [array names worst $clock,*] {
-            set most [expr {max($most, [dict get $seen $key])}]
+    set sessions 0
+    foreach mode {ddr7200 ddr4800 shift} {
+        array unset worst
+        array set worst {}
+        set seen {}
+        foreach corner {ss ff tt} {
+            set file $out_dir/offsets_${mode}_$corner.txt
+            if {![file exists $file]} {
+                error "no measuring session wrote $file"
+            }
+            incr sessions
+            set channel [open $file]
+            foreach line [split [read $channel] \n] {
+                if {[llength $line] != 3} {
+                    continue
+                }
+                lassign $line clock register offset
+                set key $clock,$register
+                set offset [expr {abs($offset)}]
+                if {![info exists worst($key)] || $offset > $worst($key)} {
+                    set worst($key) $offset
+                }
+                dict incr seen $key
+            }
+            close $channel
         }
-        set best ""
-        foreach key [lsort [array names worst $clock,*]] {
-            set register [string range $key [string length $clock,] end]
-            if {[dict get $seen $key] < $most} {
+        foreach clock {core fabric_root scan} {
+            # Only registers that all three corners measured
+            set best ""
+            foreach key [lsort [array names worst $clock,*]] {
+                set register [string range $key [string length $clock,] end]
+                if {[dict get $seen $key] < 3} {
+                    continue
+                }
+                if {$best eq "" || $worst($key) < $worst($clock,$best)} {
+                    set best $register
+                }
+            }
+            if {$best eq ""} {
                 continue
             }
-            if {$best eq "" || $worst($key) < $worst($clock,$best)} {
-                set best $register
+            lappend lines [list $mode $clock $best]
+            puts [format "%-8s %-12s %-60s %6.3f ps at worst" $mode $clock $best $worst($clock,$best)]
+            if {$worst($clock,$best) > 1.0} {
+                error "no register of $clock in $mode lies within 1 ps of the mean at SS, FF and TT"
             }
         }
-        if {$best eq ""} {
-            error "no register of $clock was measured"
-        }
-        lappend lines [list $clock $best]
-        puts [format "%-12s %-60s %6.3f ps at worst, in %d sessions" $clock $best \
-                  $worst($clock,$best) [dict get $seen $clock,$best]]
     }
     set rule [string repeat = 76]
     set channel [open constraints/reference_pins.txt w]
@@ -64,10 +68,10 @@ if {$step eq "pick"} {
     puts $channel "# reference_pins.txt : reference registers of the port budgets, written by"
     puts $channel "# scripts/reference_pins.tcl (make reference-pins) from $::env(REF_ODB)"
     puts $channel "# $rule"
-    puts $channel "# Each is the register of its clock whose rising arrival lies nearest the"
-    puts $channel "# clock's mean arrival in the worst of the modes ddr7200, ddr4800 and shift"
-    puts $channel "# at SS, FF and TT. ports.tcl keeps it while it lies within 1 ps of the mean."
-    puts $channel "# clock register"
+    puts $channel "# For each mode and clock, the register whose rising arrival lies nearest the"
+    puts $channel "# clock's mean arrival in the worst of SS, FF and TT. ports.tcl keeps it while"
+    puts $channel "# it lies within 1 ps of the mean at each corner of the session."
+    puts $channel "# mode clock register"
     puts $channel [join $lines \n]
     close $channel
     exit

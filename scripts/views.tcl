@@ -486,8 +486,8 @@ if {$step eq "summary"} {
     set named {}
     if {[file exists constraints/reference_pins.txt]} {
         foreach line [split [read_text constraints/reference_pins.txt] \n] {
-            if {[llength $line] == 2 && ![string match #* $line]} {
-                lappend named [lindex $line 1]
+            if {[llength $line] == 3 && ![string match #* $line]} {
+                lappend named [lindex $line 2]
             }
         }
     }

@@ -10,12 +10,12 @@ aktau-rcd plan review
 ========
 
 The plan was reviewed before design work against the requirements alone, by working concrete
-cases through it. A second set of cases was worked later against the plan and the
-specification. Each finding of those two reviews was shown with a failing case, and the plan or
-the specification was changed before the affected unit was written. A third review, of the clock
-roots after the RTL freeze, is in section 4. The last column names the test
-or run that covers the finding. A test marked *open* does not exist yet or does not pass yet,
-and stands in the project's pending list.
+cases through it. A second set of cases was worked later against the plan and the specification.
+Each finding of those two reviews was shown with a failing case, and the plan or the
+specification was changed before the affected unit was written. A third review, of the clock
+roots after the RTL freeze, is in section 4, and a fourth, of release 1.0 as a clean clone
+builds it, in section 5. The last column names the test or run that covers the finding. A test
+marked *open* does not exist yet or does not pass yet, and stands in the project's pending list.
 
 2. First review
 ===============
@@ -173,4 +173,30 @@ No.  Failing case                          Severity  Fix                        
      shorter than the minimum the
      release can come before the
      restart
+===  ====================================  ========  ===========================================  ==========================================
+
+5. Release review
+=================
+
+A clean clone of release 1.0 was built as a new user would, and its figures were compared
+with the README. The findings are listed below.
+
+===  ====================================  ========  ===========================================  ==========================================
+No.  Failing case                          Severity  Fix                                          Covered by
+===  ====================================  ========  ===========================================  ==========================================
+27   A clean clone built with an           high      ``optimize_mirroring`` orders nets of        Route-stage checkpoints of two runs from
+     empty ``build/`` failed                         equal length as they lie in memory; the      one ``4_cts.odb`` (first difference at the
+     ``rebuilt``: from a byte-identical              flow mirrors cells by its own step           legalization); two builds from empty
+     ``4_cts.odb`` the route stage's                 (``mirror_cells``), nets longest first and   ``build/`` folders of commit ``5af48f3``
+     legalization mirrored 23,983                    by name. The chip SDCs name reference        side by side: equal DEF, GDS records and
+     instances in one build and 23,982               registers from ``reference_pins.txt``,       views, run record ``repeat_builds``
+     in another (``_52177_`` MY against              kept while within 1 ps of the mean
+     R0), and every later figure and
+     view moved by a few ps
+28   The eight SRAM clock pins arrived     medium    Each SRAM clock pin (25 fF) is driven        ``make figures`` on the repeat build,
+     at 325.5 to 339.4 ps at SS against              by a BUFx12f beside its leaf in place        with the late-SRAM bad case of
+     256.8 to 317.7 ps at the flops:                 of a BUFx4 (47.7 ps, 77 ps slew into         ``make check-cases`` (a hold buffer in
+     82.6 ps of skew over the ``core``               it); ``make figures`` judges skew over       place of one SRAM's clock buffer), run
+     tree's sinks, while the figure                  flops and SRAM clock pins at SS and FF       record ``repeat_builds``
+     counted flops alone (60.1 ps)
 ===  ====================================  ========  ===========================================  ==========================================

@@ -18,3 +18,8 @@ Release  Commit       Run record            What changed
                                             the ``--release`` run, every own check passing. Tag
                                             ``v1.0``.
 =======  ===========  ====================  ============================================================
+
+Release 1.0.1 is under way and not yet released: its fixes (a repeatable route stage, skew over
+every sink of the ``core`` tree, named reference registers) and the two builds that show them are
+in ``runs/repeat_builds.rst``. It is listed here once ``make signoff`` from a clean clone of its
+commit passes.

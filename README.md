@@ -10,41 +10,41 @@ modes (`ddr7200`, `ddr4800`, `shift`) on one L-shaped layout. The tester places 
 
 ![Routed aktau_rcd](runs/routed.png)
 
-**Status: release 1.0, SIGNOFF PASS from a clean clone, with every own check passing on the same
-database.** The grade-switch
-fault that the project's gate-level simulation found after the first sign-off was fixed in the
-RTL of the clock roots (commits `7b403de` and `fbdedd8`, a change after the freeze made for that
-failing check), the block was rebuilt within the frozen outline, and the whole `signoff` run gave
-SIGNOFF PASS in `ddr7200`, `ddr4800` and `shift` at SS, TT and FF. The release run built the
-block from a clean clone with an empty `build/`, and both the whole run and the `--release` run
-gave SIGNOFF PASS on it (run record `runs/release.rst`). Open items are listed under "Closed and
-open".
+**Status: release 1.0 (commit `9e9477e`, tag `v1.0`); release 1.0.1 under way, not yet
+released.** A clean clone of release 1.0 failed `rebuilt`, because the route stage did not repeat
+its routing, and the skew that the README quoted counted flops without the SRAM clock pins,
+which arrived after them. Both are fixed: the flow mirrors cells in an order that the database
+fixes (`mirror_cells`), and a BUFx12f drives each SRAM clock pin. Two builds of commit `5af48f3`
+from empty `build/` folders, side by side, gave the same DEF, the same GDS records and the same
+views. The whole `signoff` run gave SIGNOFF PASS on that build at commit `6a1e2c5`, and every own
+check passed on the twin build (run record `runs/repeat_builds.rst`). The release run of 1.0.1,
+`make signoff` from a clean clone of the release commit, has not been made. Releases are listed
+in `doc/releases.rst`. Open items are listed under "Closed and open".
 
 ## Targets and results
 
-The table gives each target of the specification against the release database, built by
-`make signoff` from a clean clone of commit `07bf3b0` with an empty `build/` (the flow of commit
-`95f8991`), and signed off by the whole `signoff` run at commit `81c4d17`, which holds that
-database's views. Every own check of `make signoff` passed on the same database (run record
-`runs/release.rst`, main figures in `runs/signoff.csv`, recorded from the first build of the same
-flow and met within 2% by the release run). "Own check" names the project's script that measures
-a figure the command does not.
+The table gives each target of the specification against the repeat build: built by `make views`
+from a clean clone of commit `5af48f3` with an empty `build/` (twice, with equal results), signed
+off by the whole `signoff` run at commit `6a1e2c5`, whose views are that build's, with every own
+check passing on the twin build (run record `runs/repeat_builds.rst`, main figures in
+`runs/signoff.csv`, recorded by that run). "Own check" names the project's script that measures a
+figure the command does not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, DDR5-7200 | at least 288 Gb/s | 288.03 Gb/s | `signoff` bench, `test=workload` |
 | Throughput, DDR5-4800 | at least 192 Gb/s | 192.08 Gb/s | `signoff` bench, `test=workload` |
-| Placed instances | about 48,000 | 51,764 cells (41,929 after synthesis) | `signoff` placement, own check `make figures` |
+| Placed instances | about 48,000 | 51,653 cells (41,929 after synthesis) | `signoff` placement, own check `make figures` |
 | Die | 170.64 um square, notch a quarter | 29,118 um2, L of 21,838.5 um2 | `signoff` figures, floorplan report |
-| Utilization of the L at the start | 53% | 52.4% at the floorplan, 58.9% signed off | floorplan report, own check `make figures` |
-| SLVT share of cells | at most 32% | 9.2% | own check `make figures` |
-| Setup, `ddr7200` / `ddr4800` at SS | 0 | +55.0 / +416.4 ps | `signoff` slack |
-| Hold, every mode, SS / FF | 0 (5 ps kept at FF) | +22.1 / +8.15 ps | `signoff` slack |
-| Core insertion from `clk_phy_a` / `clk_phy_b` at SS | at most 420 ps | 333.2 / 335.1 ps | own check `make figures` |
-| Insertion match at each flop | within 40 ps | 1.9 ps | own check `make figures` |
-| Skew | at most 80 ps | 60.1 ps | own check `make figures`, `signoff` clocks |
-| PHY port registers, early branch | at most 360 ps | at most 333.6 ps | own check `make figures` |
-| Capture between the two roots | 0 | +81.6 ps at FF (fabric root to core) | own check `make capture-timing` |
+| Utilization of the L at the start | 53% | 52.4% at the floorplan, 58.8% signed off | floorplan report, own check `make figures` |
+| SLVT share of cells | at most 32% | 9.24% | own check `make figures` |
+| Setup, `ddr7200` / `ddr4800` at SS | 0 | +51.7 / +314.4 ps (both the `alert_n` output) | `signoff` slack |
+| Hold, every mode, SS / FF | 0 (5 ps kept at FF) | +21.7 / +6.06 ps | `signoff` slack |
+| Core insertion from `clk_phy_a` / `clk_phy_b` at SS, latest sink | at most 420 ps | 335.8 / 334.5 ps (FF 223.8 / 223.7) | own check `make figures` |
+| Insertion match at each flop and SRAM clock pin | within 40 ps | 1.3 ps at SS, 0.0 at FF | own check `make figures` |
+| Skew over the 9,983 flops and 8 SRAM clock pins of `core` | at most 80 ps | 62.0 ps at SS, 46.9 at FF (SRAM pins 317.8 to 332.1 ps at SS, inside the flops' 273.8 to 335.8) | own check `make figures`, `signoff` clocks |
+| PHY port registers, early branch | at most 360 ps | at most 332.3 ps | own check `make figures` |
+| Capture between the two roots | 0 | +79.2 ps at FF (fabric root to core) | own check `make capture-timing` |
 | Static IR drop per rail | at most 2.5% (design budget 1.5%) | 0.863% VDD, 0.726% VSS | `signoff` ir, own check `make ir-budget` |
 | Power on the workload, TT | report | 52.5 mW | `signoff` power |
 | DRC / LVS / router markers | none | none | `signoff` drc, lvs, routing |
@@ -81,8 +81,14 @@ Closed:
   switch at SS and FF, hold on crossings, clock and layout figures, capture timing, drop against
   1.5%, their planted failures, and the hand-off views with both instances in a scratch chip;
 - the hand-off views (LEF, Liberty per mode at SS, FF and TT, chip SDC per mode, pin order),
-  committed in `views/` as `make views` writes them from the release database, and the
-  integration notes;
+  committed in `views/` as `make views` writes them from the repeat build, with the chip SDCs
+  naming the reference registers of `constraints/reference_pins.txt` (`make reference-pins`),
+  and the integration notes;
+- a repeatable flow: two builds of one commit from empty `build/` folders gave the same DEF,
+  GDS records, netlist and views (`mirror_cells` in place of `optimize_mirroring`, whose order
+  followed memory addresses);
+- the skew over every sink of the `core` tree, flops and SRAM clock pins, judged by
+  `make figures` at SS and FF, with a bad case that clocks one SRAM late;
 - the release run from a clean clone with an empty `build/`: SIGNOFF PASS in the whole run and
   the `--release` run, and every own check passing.
 
@@ -99,6 +105,11 @@ Release 1.0 is tagged `v1.0`. Its release run, from a clean clone with an empty 
 recorded in `runs/release.rst`. Both the whole `signoff` run and the `--release` run gave
 SIGNOFF PASS. The two open items above are the project's own and are not judged by the command.
 
+Not yet done for release 1.0.1: `make signoff` from a clean clone of the release commit with an
+empty `build/`, its figures compared with this README, and `signoff run --release`. The two
+repeat builds were made at `5af48f3`; the later commits change `constraints/ports.tcl`, a flow
+input by content, in its sign-off path only, so that clean clone builds every stage again.
+
 Known weaknesses:
 - DRC runs on sampled windows (65 of 324) and the kit has no LVS deck, so LVS traces metal and
   vias to the cells' pins;
@@ -112,11 +123,12 @@ Known weaknesses:
   the tree's insertion as a transport delay. At power-up with both PHY enables open it shows
   `core` phases down to 22.8 ps while in reset, and the outcome of an enable flop's capture
   window is deposited by the testbench, since the cell models have no timing checks;
-- the route stage does not repeat exactly: from a byte-identical clock-tree database, the
-  detailed placement after its repair mirrored 23,982 instances in the rebuild of the seventh
-  database and 23,983 in the release run. The rebuild read setup +54.6 ps, the first build and
-  the release build +55.0 ps. The views then differ, so a build that routes otherwise fails
-  `rebuilt` until its views are committed;
+- the stage databases from the route stage on (`5_1_grt.odb` to `6_final.odb`) differ between
+  two builds in about 900 to 1,200 bytes of their library part, where the same ids are grouped
+  differently, likely the pin-access data stored on 8 threads; their instances, nets, routes,
+  DEF, GDS records and views are equal. The cause was not traced;
+- hold at FF is +6.06 ps, on a path into pattern SRAM 1 whose 50 ps hold comes from the
+  SRAM's typical-only view;
 - the hand-off Liberty views carry no derate and take the late clock to output at each corner,
   so hold at the chip is slightly optimistic; the scratch chip's DRC covers windows along the
   blocks' edges only.
@@ -134,6 +146,7 @@ Icarus Verilog 13 and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts a
 | `make cts route finish` | Clock tree, hold of the test modes, routing and GDS |
 | `make scan-shift hold-crossings figures capture-timing ir-budget check-cases grade-switch` | The own checks of the final database, one at a time |
 | `make views abstract-test` | Hand-off views and the abstract test in a scratch chip |
+| `make reference-pins` | Chooses the reference register of each mode and clock on the final database and writes `constraints/reference_pins.txt` (by hand, after a release build) |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
 | `make clock-test four-state cycle-carry` | Unit simulation of the clock roots, four-state simulation after reset of the RTL and the synthesized netlist, timestamps across the cycle counter's carries |
 | `make sim-cases` | The planted faults that the scan-shift and grade-switch simulations must find (about 2.5 hours) |

@@ -143,7 +143,25 @@ The own checks ran on build A at commit ``f14c6c9`` (``scripts/own_checks.sh``),
 of ``5af48f3``. ``ir-budget`` failed there since that folder held no sign-off report, and passed
 when run on the report of build B (0.863% and 0.726%).
 
-OWN_CHECKS_TABLE
+.. code-block:: text
+
+   PASS   clock-test          58 s
+   PASS   four-state          32 s
+   PASS   scan-shift        1852 s   33 of 33 chains at zero delay, SS and FF
+   PASS   hold-crossings     135 s
+   PASS   figures            218 s   skew over flops and SRAM pins 62.0 ps SS, 46.9 ps FF
+   PASS   capture-timing     171 s   fabric root to core, hold +79.2 ps at FF
+   FAIL   ir-budget            1 s   no sign-off report in that folder
+   PASS   check-cases        938 s   late-SRAM case: skew 333.9 ps FAIL, flops alone 62.0 ps
+   PASS   abstract-test     1265 s   0 markers, worst chip hold +15.8 ps at FF
+   PASS   grade-switch      1337 s   120 of 120 reads at SS and FF, core phases 529.6 / 543.8 ps
+
+Run on the report of build B, ``ir-budget`` passed (VDD 0.863%, VSS 0.726% against 1.5%), and its
+bad case in ``check-cases``, which had been rejected there only for the missing report, failed
+as it should with the budget set to 0.5% (0.863% and 0.726%).
+
+CI: a clean clone of ``c5727eb`` ran ``.ci/run`` with an empty ``HOME``: status 0 in 32 minutes,
+beside the own checks.
 
 7. Before and after
 ===================

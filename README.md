@@ -17,7 +17,8 @@ which arrived after them. Both are fixed: the flow mirrors cells in an order tha
 fixes (`mirror_cells`), and a BUFx12f drives each SRAM clock pin. Two builds of commit `5af48f3`
 from empty `build/` folders, side by side, gave the same DEF, the same GDS records and the same
 views. The whole `signoff` run gave SIGNOFF PASS on that build at commit `6a1e2c5`, and every own
-check passed on the twin build (run record `runs/repeat_builds.rst`). The release run of 1.0.1,
+check passed on the twin build, `ir-budget` on the sign-off report of the first (run record
+`runs/repeat_builds.rst`). The release run of 1.0.1,
 `make signoff` from a clean clone of the release commit, has not been made. Releases are listed
 in `doc/releases.rst`. Open items are listed under "Closed and open".
 
@@ -54,9 +55,9 @@ figure the command does not.
 | Scan shift at 100 MHz, SS and FF delays | every chain | 33 of 33 chains at zero delay, SS and FF | own check `make scan-shift` |
 | Parity decision | cycle after the CA input register | yes | bench `test=parity` |
 | Write-leveling latency | at most 5 cycles | 3 cycles | bench `test=leveling` |
-| Core phases at both roots across grade switches and shift | at least 500 ps | 529.3 ps at SS, 543.8 ps at FF | own check `make grade-switch` |
+| Core phases at both roots across grade switches and shift | at least 500 ps | 529.6 ps at SS, 543.8 ps at FF | own check `make grade-switch` |
 | No lost or repeated half-burst across grade switches, gate level | none | 120 of 120 reads at the pins at SS and FF, no counter cleared | own check `make grade-switch` |
-| Two instances placed from the views, unedited | routed, no marker | R0 and MY, 0 markers, worst chip hold +18.4 ps at FF | own check `make abstract-test` |
+| Two instances placed from the views, unedited | routed, no marker | R0 and MY, 0 markers, worst chip hold +15.8 ps at FF | own check `make abstract-test` |
 
 The design is flat, so timing has no second level to join. Figures on paths into or out of the
 SRAMs rest on their typical-only timing views and are estimates.

@@ -25,7 +25,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch reference-pins clean-flow cycle-carry sim-cases views-commit FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch reference-pins compare-builds clean-flow cycle-carry sim-cases views-commit FORCE
 
 all: place
 
@@ -251,6 +251,12 @@ check-cases: $(FLOW)/6_final.odb
 	! IR_BUDGET_PCT=0.5 python3 scripts/ir_budget.py $(SIGNOFF_REPORT)
 	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/must_fail.sh
 	bash tests/cases/eco_route_must_fail.sh
+	COMPARE_BUILD=build bash tests/cases/compare_builds_must_fail.sh
+
+# This build against another of the same commit (OTHER=folder)
+compare-builds:
+	@[ -n "$(OTHER)" ] || { echo "give OTHER=build folder"; exit 1; }
+	bash scripts/compare_builds.sh build $(OTHER)
 
 # Grade switches and shift entries on the routed netlist with SS and then FF
 # delays, each corner run whatever the other gave

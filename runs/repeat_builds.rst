@@ -201,7 +201,7 @@ hold at FF fell from +8.15 to +6.06 ps, still above the 5 ps kept at FF. The wor
 at FF, the same in every mode, runs from ``u_control_registers.staging_line[94]_reg`` into
 pattern SRAM 1, whose 50 ps hold comes from its typical-only view; at SS it is ``scan_in[7]`` to
 a read-generator LFSR flop (+21.8 ps). The SRAM figures of release 1.0 are those of
-its clean-clone rebuild, which the issue of the review recorded.
+its clean-clone rebuild, as row 28 of the plan review gives them.
 
 8. Not done
 ===========

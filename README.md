@@ -100,7 +100,10 @@ Open (each stands in `signoff/pending`):
 - the scripted ECO on a routed database (`make eco`) finds the nets that the router leaves
   without pin access (DRT-1231) itself and routes them again, but each route visits the whole
   die: on a copy of the signed-off database it took 90 minutes on 4 threads for 2 hold buffers,
-  and none was needed for the signed-off database.
+  and none was needed for the signed-off database;
+- the stage databases of two builds from the route stage on differ in the ids of their
+  pin-access data (see "Known weaknesses"), a difference inside the router, so `make
+  compare-builds` stands in and compares them by content.
 
 Release 1.0 is tagged `v1.0`. Its release run, from a clean clone with an empty `build/`, is
 recorded in `runs/release.rst`. Both the whole `signoff` run and the `--release` run gave
@@ -125,9 +128,12 @@ Known weaknesses:
   `core` phases down to 22.8 ps while in reset, and the outcome of an enable flop's capture
   window is deposited by the testbench, since the cell models have no timing checks;
 - the stage databases from the route stage on (`5_1_grt.odb` to `6_final.odb`) differ between
-  two builds in about 900 to 1,200 bytes of their library part, where the same ids are grouped
-  differently, likely the pin-access data stored on 8 threads; their instances, nets, routes,
-  DEF, GDS records and views are equal. The cause was not traced;
+  two builds in about 1 KB. The router's incremental pin access numbers the classes of the
+  BUFx4f buffers that `repair_design` adds at global route in an order that differs between
+  runs, and `detailed_route` reuses the freed access-point ids in that order. The cause lies
+  inside the tool, so the item stays open (`stage_databases`). Placement, routes, guides and
+  every preferred access point are equal, and `make compare-builds` compares two builds by that
+  content;
 - hold at FF is +6.06 ps, on a path into pattern SRAM 1 whose 50 ps hold comes from the
   SRAM's typical-only view;
 - the hand-off Liberty views carry no derate and take the late clock to output at each corner,
@@ -147,6 +153,7 @@ Icarus Verilog 13 and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts a
 | `make cts route finish` | Clock tree, hold of the test modes, routing and GDS |
 | `make scan-shift hold-crossings figures capture-timing ir-budget check-cases grade-switch` | The own checks of the final database, one at a time |
 | `make views abstract-test` | Hand-off views and the abstract test in a scratch chip |
+| `make compare-builds OTHER=folder` | Compares `build/` with another build folder of the same commit: stage databases by bytes or else by DEF, guides and access points, the DEF, GDS records, netlist, SPEF and views |
 | `make reference-pins` | Chooses the reference register of each mode and clock on the final database and writes `constraints/reference_pins.txt` (by hand, after a release build) |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
 | `make clock-test four-state cycle-carry` | Unit simulation of the clock roots, four-state simulation after reset of the RTL and the synthesized netlist, timestamps across the cycle counter's carries |

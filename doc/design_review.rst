@@ -190,13 +190,17 @@ No.  Failing case                          Severity  Fix                        
      ``4_cts.odb`` the route stage's                 (``mirror_cells``), nets longest first and   ``build/`` folders of commit ``5af48f3``
      legalization mirrored 23,983                    by name. The chip SDCs name reference        side by side: equal DEF, GDS records and
      instances in one build and 23,982               registers from ``reference_pins.txt``,       views, run record ``repeat_builds``
-     in another (``_52177_`` MY against              kept while within 1 ps of the mean
-     R0), and every later figure and
-     view moved by a few ps
+     in another (``_52177_`` MY against              kept while within 1 ps of the mean           Release run of 1.0.1: two clean clones of
+     R0), and every later figure and                                                              ``5517d12`` side by side, compared by
+     view moved by a few ps                                                                       ``make compare-builds``: equal results,
+                                                                                                  ``rebuilt`` passing, run record
+                                                                                                  ``release_1_0_1``
 28   The eight SRAM clock pins arrived     medium    Each SRAM clock pin (25 fF) is driven        ``make figures`` on the repeat build,
      at 325.5 to 339.4 ps at SS against              by a BUFx12f beside its leaf in place        with the late-SRAM bad case of
      256.8 to 317.7 ps at the flops:                 of a BUFx4 (47.7 ps, 77 ps slew into         ``make check-cases`` (a hold buffer in
      82.6 ps of skew over the ``core``               it); ``make figures`` judges skew over       place of one SRAM's clock buffer), run
-     tree's sinks, while the figure                  flops and SRAM clock pins at SS and FF       record ``repeat_builds``
-     counted flops alone (60.1 ps)
+     tree's sinks, while the figure                  flops and SRAM clock pins at SS and FF       record ``repeat_builds``;
+     counted flops alone (60.1 ps)                                                                ``make figures`` in the release run of
+                                                                                                  1.0.1: 62.0 ps at SS, 46.9 at FF, run
+                                                                                                  record ``release_1_0_1``
 ===  ====================================  ========  ===========================================  ==========================================

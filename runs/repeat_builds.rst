@@ -206,11 +206,12 @@ its clean-clone rebuild, as row 28 of the plan review gives them.
 8. Not done
 ===========
 
-- The release run of 1.0.1: ``make signoff`` from a clean clone of the release commit with an
-  empty ``build/``. The two builds here were made at ``5af48f3``; the later commits change the
-  sign-off path of ``constraints/ports.tcl`` (reference registers), which is also a flow input
-  by its content stamp, so a clean clone of the release commit builds every stage again. The
-  flow's sessions take the register nearest the mean as before, so that build is expected, not
-  shown, to equal these.
-- ``signoff run --release`` was not run on this build.
-- The pin-access bytes in the stage databases after ``4_cts.odb`` were not traced to their cause.
+The release run of 1.0.1, made afterwards from two clean clones of ``5517d12``, and the trace of
+the route stage's pin-access bytes are in the run record of that release run. At the time of
+this record:
+
+- ``make signoff`` from a clean clone of the release commit had not been made. The later commits
+  change the sign-off path of ``constraints/ports.tcl``, a flow input by its content stamp, so
+  that clone builds every stage again;
+- ``signoff run --release`` was not run on this build;
+- the pin-access bytes in the stage databases after ``4_cts.odb`` were not traced to their cause.

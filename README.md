@@ -10,26 +10,25 @@ modes (`ddr7200`, `ddr4800`, `shift`) on one L-shaped layout. The tester places 
 
 ![Routed aktau_rcd](runs/routed.png)
 
-**Status: release 1.0 (commit `9e9477e`, tag `v1.0`); release 1.0.1 under way, not yet
-released.** A clean clone of release 1.0 failed `rebuilt`, because the route stage did not repeat
-its routing, and the skew that the README quoted counted flops without the SRAM clock pins,
-which arrived after them. Both are fixed: the flow mirrors cells in an order that the database
-fixes (`mirror_cells`), and a BUFx12f drives each SRAM clock pin. Two builds of commit `5af48f3`
-from empty `build/` folders, side by side, gave the same DEF, the same GDS records and the same
-views. The whole `signoff` run gave SIGNOFF PASS on that build at commit `6a1e2c5`, and every own
-check passed on the twin build, `ir-budget` on the sign-off report of the first (run record
-`runs/repeat_builds.rst`). The release run of 1.0.1,
-`make signoff` from a clean clone of the release commit, has not been made. Releases are listed
-in `doc/releases.rst`. Open items are listed under "Closed and open".
+**Status: release 1.0.1 (commit `5517d12`, tag `v1.0.1`).** Two clean clones of the release
+commit, each with an empty `build/`, were built side by side at 8 threads and gave the same
+DEF, GDS records, netlist, SPEF and views, equal also to those of the repeat builds that the
+committed views come from. In one of them `make signoff` gave SIGNOFF PASS, with `rebuilt` and
+`record` passing, and every own check passed. The `--release` run on the other gave SIGNOFF PASS
+(run record `runs/release_1_0_1.rst`). Release 1.0.1 fixes the two misses of release 1.0: its
+route stage now repeats, since the flow mirrors cells in an order that the database fixes
+(`mirror_cells`), and the SRAM clock pins, each now driven by a BUFx12f, arrive inside the flops'
+spread, where the README had quoted a skew that counted flops alone. Releases are listed in
+`doc/releases.rst`. Open items are listed under "Closed and open".
 
 ## Targets and results
 
-The table gives each target of the specification against the repeat build: built by `make views`
-from a clean clone of commit `5af48f3` with an empty `build/` (twice, with equal results), signed
-off by the whole `signoff` run at commit `6a1e2c5`, whose views are that build's, with every own
-check passing on the twin build (run record `runs/repeat_builds.rst`, main figures in
-`runs/signoff.csv`, recorded by that run). "Own check" names the project's script that measures a
-figure the command does not.
+The table gives each target of the specification against release 1.0.1: build C of the release
+run, `make signoff` from a clean clone of commit `5517d12` with an empty `build/`, whose whole
+`signoff` run gave SIGNOFF PASS and whose own checks all passed on the same database (run record
+`runs/release_1_0_1.rst`). Every figure equals those of the twin build D and of the repeat builds
+(`runs/repeat_builds.rst`), whose sign-off run recorded `runs/signoff.csv`. "Own check" names the
+project's script that measures a figure the command does not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -82,16 +81,17 @@ Closed:
   switch at SS and FF, hold on crossings, clock and layout figures, capture timing, drop against
   1.5%, their planted failures, and the hand-off views with both instances in a scratch chip;
 - the hand-off views (LEF, Liberty per mode at SS, FF and TT, chip SDC per mode, pin order),
-  committed in `views/` as `make views` writes them from the repeat build, with the chip SDCs
+  committed in `views/` as `make views` writes them, equal in every build of release 1.0.1, with the chip SDCs
   naming the reference registers of `constraints/reference_pins.txt` (`make reference-pins`),
   and the integration notes;
-- a repeatable flow: two builds of one commit from empty `build/` folders gave the same DEF,
-  GDS records, netlist and views (`mirror_cells` in place of `optimize_mirroring`, whose order
+- a repeatable flow: builds of one commit from empty `build/` folders gave the same DEF, GDS
+  records, netlist, SPEF and views, four of them in all (`mirror_cells` in place of `optimize_mirroring`, whose order
   followed memory addresses);
 - the skew over every sink of the `core` tree, flops and SRAM clock pins, judged by
   `make figures` at SS and FF, with a bad case that clocks one SRAM late;
-- the release run from a clean clone with an empty `build/`: SIGNOFF PASS in the whole run and
-  the `--release` run, and every own check passing.
+- the release runs of 1.0 and 1.0.1 from clean clones with empty `build/` folders: SIGNOFF PASS
+  in the whole run and the `--release` run, and every own check passing. For 1.0.1 two clones
+  built side by side gave equal results.
 
 Open (each stands in `signoff/pending`):
 - mutant 96, the carry into bits 47:36 of the cycle counter, survives the bench: it first acts
@@ -105,14 +105,10 @@ Open (each stands in `signoff/pending`):
   pin-access data (see "Known weaknesses"), a difference inside the router, so `make
   compare-builds` stands in and compares them by content.
 
-Release 1.0 is tagged `v1.0`. Its release run, from a clean clone with an empty `build/`, is
-recorded in `runs/release.rst`. Both the whole `signoff` run and the `--release` run gave
-SIGNOFF PASS. The two open items above are the project's own and are not judged by the command.
-
-Not yet done for release 1.0.1: `make signoff` from a clean clone of the release commit with an
-empty `build/`, its figures compared with this README, and `signoff run --release`. The two
-repeat builds were made at `5af48f3`; the later commits change `constraints/ports.tcl`, a flow
-input by content, in its sign-off path only, so that clean clone builds every stage again.
+Release 1.0 is tagged `v1.0` and release 1.0.1 `v1.0.1`. Each release run, from clean clones
+with empty `build/` folders, gave SIGNOFF PASS in the whole run and the `--release` run (run
+records `runs/release.rst` and `runs/release_1_0_1.rst`). The three open items above are the
+project's own and are not judged by the command.
 
 Known weaknesses:
 - DRC runs on sampled windows (65 of 324) and the kit has no LVS deck, so LVS traces metal and

@@ -105,6 +105,9 @@ The ``--release`` run in D also gave SIGNOFF PASS (``release`` true in its repor
 same 29 checks passing. Of the 147 figures in the two reports, C and D differ only in the wall
 time of the RTL simulation, and so do C and the sign-off report of build B.
 
+CI: a clean clone of ``de2e6be``, the commit that recorded this release, ran ``.ci/run`` with an
+empty ``HOME``: status 0 in 26 minutes.
+
 5. Own checks
 =============
 

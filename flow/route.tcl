@@ -76,6 +76,14 @@ set_cell_choice
 legalize
 checkpoint route_8_legalize
 global_connect
+# Pin access again over every instance, ahead of the incremental update.
+# Left to -end_incremental, the router's update gives the classes of the
+# buffers that repair_design added their numbers in an order that differs
+# between runs, so the stage databases of two builds differed in the ids of
+# their pin-access data. A full pin access numbers every class in the same
+# order each run, and the update then finds the new buffers' classes made.
+pin_access
+checkpoint route_8b_pin_access
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
 checkpoint route_9_end_incremental
 

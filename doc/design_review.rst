@@ -179,7 +179,8 @@ No.  Failing case                          Severity  Fix                        
 =================
 
 A clean clone of release 1.0 was built as a new user would, and its figures were compared
-with the README. The findings are listed below.
+with the README. The findings are listed below, with one from the trace of release 1.0.1's
+builds (row 29).
 
 ===  ====================================  ========  ===========================================  ==========================================
 No.  Failing case                          Severity  Fix                                          Covered by
@@ -203,4 +204,11 @@ No.  Failing case                          Severity  Fix                        
      counted flops alone (60.1 ps)                                                                ``make figures`` in the release run of
                                                                                                   1.0.1: 62.0 ps at SS, 46.9 at FF, run
                                                                                                   record ``release_1_0_1``
+29   Two builds of release 1.0.1 wrote     low       The route stage runs ``pin_access`` over     Two global-route runs from one
+     route-stage databases that                      every instance ahead of ``global_route       ``4_cts.odb``: byte-equal ``5_1_grt.odb``;
+     differed in about 1 KB: the                     -end_incremental``, so the update numbers    two route-onward builds E and F of
+     router's incremental pin-access                 no class and every class has the same        ``6e9e75c``: every stage database, DEF,
+     update numbered three new                       number in each run                           GDS record and view equal, run record
+     ``BUFx4f`` classes in an order                                                               ``stage_databases``
+     that differed between runs
 ===  ====================================  ========  ===========================================  ==========================================

@@ -204,7 +204,8 @@ bars, and the SRAM clock pins now lie inside the flops' spread.
 ===========
 
 - The stage databases of the route stage are not byte-equal between builds (section 3), a
-  difference inside the router.
+  difference inside the router. After the release, the route stage's full pin access ahead of
+  the incremental update removed it (run record ``stage_databases``).
 - ``make compare-builds`` at commit ``5517d12`` did not exist yet. It was written afterwards and
   run on builds B, C and D, and its bad case was rejected on builds B and C.
 - Mutant 96 still survives the bench, and the scripted ECO on a routed database is still slow.

@@ -30,6 +30,7 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 15     Release database        SIGNOFF PASS         +55.0     0        +8.15    0         0      8,259        release
 16     Repeat builds (two)     SIGNOFF PASS         +51.7     0        +6.06    0         0      8,249        repeat_builds
 17     Release 1.0.1 (two)     SIGNOFF PASS         +51.7     0        +6.06    0         0      8,249        release_1_0_1
+18     Route-onward (two)      SIGNOFF PASS         +51.7     0        +6.08    0         0      8,249        stage_databases
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
 The fifth and sixth databases failed ``crossings``, ``electrical`` and ``clocks``, and ``clocks``

@@ -39,7 +39,8 @@ print(digest.hexdigest())
 PY
 }
 
-# Stage database: equal bytes, or else equal DEF, guides and access points
+# Stage database: equal bytes. Where the bytes differ, the DEF, guides and
+# access points written from each tell whether the layout differs too.
 compare_odb() {
     local name=$1
     if cmp -s "$a/flow/$name" "$b/flow/$name"; then
@@ -61,7 +62,7 @@ compare_odb() {
         cmp -s "$work/a.$part" "$work/b.$part" || differ="$differ $part"
     done
     if [ -z "$differ" ]; then
-        verdict "same content" "flow/$name (bytes differ; DEF, guides and access points equal)"
+        verdict DIFFER "flow/$name (bytes differ; DEF, guides and access points equal)"
     else
         verdict DIFFER "flow/$name ($differ )"
     fi

@@ -12,8 +12,8 @@ modes (`ddr7200`, `ddr4800`, `shift`) on one L-shaped layout. The tester places 
 
 **Status: release 1.0.1 (commit `5517d12`, tag `v1.0.1`).** Two clean clones of the release
 commit, each with an empty `build/`, were built side by side at 8 threads and gave the same
-DEF, GDS records, netlist, SPEF and views, equal also to those of the repeat builds that the
-committed views come from. In one of them `make signoff` gave SIGNOFF PASS, with `rebuilt` and
+DEF, GDS records, netlist, SPEF and views, equal also to those of the repeat builds that
+release 1.0.1's views come from. In one of them `make signoff` gave SIGNOFF PASS, with `rebuilt` and
 `record` passing, and every own check passed. The `--release` run on the other gave SIGNOFF PASS
 (run record `runs/release_1_0_1.rst`). Release 1.0.1 fixes the two misses of release 1.0: its
 route stage now repeats, since the flow mirrors cells in an order that the database fixes
@@ -21,14 +21,28 @@ route stage now repeats, since the flow mirrors cells in an order that the datab
 spread, where the README had quoted a skew that counted flops alone. Releases are listed in
 `doc/releases.rst`. Open items are listed under "Closed and open".
 
+**Main after release 1.0.1 (flow of commit `6e9e75c`, views of `7571c56`).** The route stage runs a full pin access ahead of
+the incremental global route's update, so the stage databases now repeat byte for byte: two
+builds of the route and finish stages (E and F, 8 threads each, side by side, from the release's
+`4_cts.odb`) gave equal databases from `5_1_grt.odb` to `6_final.odb`, and equal DEF, GDS
+records, netlist, SPEF and views. A clean clone of `7571c56` with an empty `build/` (G) then
+gave the same files again, every stage database byte for byte, and its views equal the
+committed ones. Detailed routing parts from the release's by a few wires, so the Liberty views
+were committed again (each value within 0.001 ps). On F, the whole `signoff` run gave SIGNOFF
+PASS; on E, whose database is the same, every own check passed (run record
+`runs/stage_databases.rst`). The table below gives these builds' figures. No release has been
+made from these commits.
+
 ## Targets and results
 
-The table gives each target of the specification against release 1.0.1: build C of the release
-run, `make signoff` from a clean clone of commit `5517d12` with an empty `build/`, whose whole
-`signoff` run gave SIGNOFF PASS and whose own checks all passed on the same database (run record
-`runs/release_1_0_1.rst`). Every figure equals those of the twin build D and of the repeat builds
-(`runs/repeat_builds.rst`), whose sign-off run recorded `runs/signoff.csv`. "Own check" names the
-project's script that measures a figure the command does not.
+The table gives each target of the specification against builds E and F, made by the flow of
+commit `6e9e75c`, whose stage databases are equal byte for byte and whose views were committed
+in `7571c56`: the whole `signoff` run on F at `7571c56` gave SIGNOFF PASS, and the own checks
+all passed on E (run record `runs/stage_databases.rst`). The figures of release 1.0.1 (build C,
+commit `5517d12`) are in its run record `runs/release_1_0_1.rst`; they differ from these by at
+most 0.14 ps of slack (hold at TT) and 7 um of wire. `runs/signoff.csv` was recorded from the
+repeat builds (`runs/repeat_builds.rst`). "Own check" names the project's script that measures a figure the
+command does not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,8 +53,8 @@ project's script that measures a figure the command does not.
 | Utilization of the L at the start | 53% | 52.4% at the floorplan, 58.8% signed off | floorplan report, own check `make figures` |
 | SLVT share of cells | at most 32% | 9.24% | own check `make figures` |
 | Setup, `ddr7200` / `ddr4800` at SS | 0 | +51.7 / +314.4 ps (both the `alert_n` output) | `signoff` slack |
-| Hold, every mode, SS / FF | 0 (5 ps kept at FF) | +21.7 / +6.06 ps | `signoff` slack |
-| Core insertion from `clk_phy_a` / `clk_phy_b` at SS, latest sink | at most 420 ps | 335.8 / 334.5 ps (FF 223.8 / 223.7) | own check `make figures` |
+| Hold, every mode, SS / FF | 0 (5 ps kept at FF) | +21.7 / +6.08 ps | `signoff` slack |
+| Core insertion from `clk_phy_a` / `clk_phy_b` at SS, latest sink | at most 420 ps | 335.8 / 334.5 ps (FF 223.8 / 223.8) | own check `make figures` |
 | Insertion match at each flop and SRAM clock pin | within 40 ps | 1.3 ps at SS, 0.0 at FF | own check `make figures` |
 | Skew over the 9,983 flops and 8 SRAM clock pins of `core` | at most 80 ps | 62.0 ps at SS, 46.9 at FF (SRAM pins 317.8 to 332.1 ps at SS, inside the flops' 273.8 to 335.8) | own check `make figures`, `signoff` clocks |
 | PHY port registers, early branch | at most 360 ps | at most 332.3 ps | own check `make figures` |
@@ -81,12 +95,13 @@ Closed:
   switch at SS and FF, hold on crossings, clock and layout figures, capture timing, drop against
   1.5%, their planted failures, and the hand-off views with both instances in a scratch chip;
 - the hand-off views (LEF, Liberty per mode at SS, FF and TT, chip SDC per mode, pin order),
-  committed in `views/` as `make views` writes them, equal in every build of release 1.0.1, with the chip SDCs
-  naming the reference registers of `constraints/reference_pins.txt` (`make reference-pins`),
+  committed in `views/` as `make views` writes them, from builds E and F (equal in each file),
+  with the chip SDCs naming the reference registers of `constraints/reference_pins.txt` (`make reference-pins`),
   and the integration notes;
 - a repeatable flow: builds of one commit from empty `build/` folders gave the same DEF, GDS
   records, netlist, SPEF and views, four of them in all (`mirror_cells` in place of `optimize_mirroring`, whose order
-  followed memory addresses);
+  followed memory addresses), and since the route stage's full pin access ahead of the
+  incremental update, the same stage databases byte for byte too;
 - the skew over every sink of the `core` tree, flops and SRAM clock pins, judged by
   `make figures` at SS and FF, with a bad case that clocks one SRAM late;
 - the release runs of 1.0 and 1.0.1 from clean clones with empty `build/` folders: SIGNOFF PASS
@@ -100,14 +115,11 @@ Open (each stands in `signoff/pending`):
 - the scripted ECO on a routed database (`make eco`) finds the nets that the router leaves
   without pin access (DRT-1231) itself and routes them again, but each route visits the whole
   die: on a copy of the signed-off database it took 90 minutes on 4 threads for 2 hold buffers,
-  and none was needed for the signed-off database;
-- the stage databases of two builds from the route stage on differ in the ids of their
-  pin-access data (see "Known weaknesses"), a difference inside the router, so `make
-  compare-builds` stands in and compares them by content.
+  and none was needed for the signed-off database.
 
 Release 1.0 is tagged `v1.0` and release 1.0.1 `v1.0.1`. Each release run, from clean clones
 with empty `build/` folders, gave SIGNOFF PASS in the whole run and the `--release` run (run
-records `runs/release.rst` and `runs/release_1_0_1.rst`). The three open items above are the
+records `runs/release.rst` and `runs/release_1_0_1.rst`). The two open items above are the
 project's own and are not judged by the command.
 
 Known weaknesses:
@@ -123,14 +135,9 @@ Known weaknesses:
   the tree's insertion as a transport delay. At power-up with both PHY enables open it shows
   `core` phases down to 22.8 ps while in reset, and the outcome of an enable flop's capture
   window is deposited by the testbench, since the cell models have no timing checks;
-- the stage databases from the route stage on (`5_1_grt.odb` to `6_final.odb`) differ between
-  two builds in about 1 KB. The router's incremental pin access numbers the classes of the
-  BUFx4f buffers that `repair_design` adds at global route in an order that differs between
-  runs, and `detailed_route` reuses the freed access-point ids in that order. The cause lies
-  inside the tool, so the item stays open (`stage_databases`). Placement, routes, guides and
-  every preferred access point are equal, and `make compare-builds` compares two builds by that
-  content;
-- hold at FF is +6.06 ps, on a path into pattern SRAM 1 whose 50 ps hold comes from the
+- why detailed routing from equal global routes depends on the numbering of the stored
+  pin-access data (release 1.0.1 and the builds after it differ by a few wires) was not traced;
+- hold at FF is +6.08 ps, on a path into pattern SRAM 1 whose 50 ps hold comes from the
   SRAM's typical-only view;
 - the hand-off Liberty views carry no derate and take the late clock to output at each corner,
   so hold at the chip is slightly optimistic; the scratch chip's DRC covers windows along the
@@ -149,7 +156,7 @@ Icarus Verilog 13 and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts a
 | `make cts route finish` | Clock tree, hold of the test modes, routing and GDS |
 | `make scan-shift hold-crossings figures capture-timing ir-budget check-cases grade-switch` | The own checks of the final database, one at a time |
 | `make views abstract-test` | Hand-off views and the abstract test in a scratch chip |
-| `make compare-builds OTHER=folder` | Compares `build/` with another build folder of the same commit: stage databases by bytes or else by DEF, guides and access points, the DEF, GDS records, netlist, SPEF and views |
+| `make compare-builds OTHER=folder` | Compares `build/` with another build folder of the same commit: stage databases by bytes (where they differ, it says whether their DEF, guides and access points differ too), the DEF, GDS records, netlist, SPEF and views |
 | `make reference-pins` | Chooses the reference register of each mode and clock on the final database and writes `constraints/reference_pins.txt` (by hand, after a release build) |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
 | `make clock-test four-state cycle-carry` | Unit simulation of the clock roots, four-state simulation after reset of the RTL and the synthesized netlist, timestamps across the cycle counter's carries |

@@ -8,6 +8,12 @@ VT_LIST        ?= LVT RVT SLVT
 DIE_SIDE       ?= 170.64
 GATE_MIN_FLOPS ?= 8
 PLACE_DENSITY  ?= 0.60
+# Hold margin of every repair on estimated parasitics (tree, shift, capture
+# and route stages), set once: sign-off keeps 5 ps of hold at FF over the
+# 10 ps uncertainty in the constraints, and extraction took up to 4.3 ps
+# from the global-route estimate in release 1.0.1 (+10.4 ps at global route,
+# +6.08 ps extracted). The ECO on the extracted database keeps the 5 ps alone.
+HOLD_MARGIN    ?= 10
 SIGNOFF_ARGS   ?=
 TOP_PARAMS     ?=
 
@@ -17,7 +23,7 @@ RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 SDC_FILE      ?= constraints/flow.sdc
 SDC_INPUTS    := $(SDC_FILE) $(wildcard constraints/*.tcl)
 
-export TOP NUM_CORES VT_LIST DIE_SIDE GATE_MIN_FLOPS PLACE_DENSITY TOP_PARAMS
+export TOP NUM_CORES VT_LIST DIE_SIDE GATE_MIN_FLOPS PLACE_DENSITY TOP_PARAMS HOLD_MARGIN
 export PLATFORM_DIR RTL_FILES SDC_FILE
 export FLOW_DIR := $(FLOW)
 
@@ -25,7 +31,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases ir-budget grade-switch reference-pins compare-builds clean-flow cycle-carry sim-cases views-commit FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases hold-classes ir-budget grade-switch reference-pins compare-builds clean-flow cycle-carry sim-cases views-commit FORCE
 
 all: place
 
@@ -93,7 +99,7 @@ pin-order:
 
 BACKEND_INPUTS := flow/setup.tcl flow/report.tcl $(SDC_INPUTS)
 
-$(eval $(call stamp,4_1_cts,$(FLOW)/3_place.odb flow/cts.tcl $(BACKEND_INPUTS),))
+$(eval $(call stamp,4_1_cts,$(FLOW)/3_place.odb flow/cts.tcl flow/restitch.tcl $(BACKEND_INPUTS),$(HOLD_MARGIN)))
 $(FLOW)/4_1_cts.odb: $(FLOW)/4_1_cts.sha
 	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
@@ -102,16 +108,16 @@ $(FLOW)/4_1_cts.odb: $(FLOW)/4_1_cts.sha
 # - shift: the PHY inputs, which take no PHY budget in shift
 # - capture: between the two roots, which the other modes leave free because
 #   the roots are asynchronous there
-$(eval $(call stamp,4_cts,$(FLOW)/4_1_cts.odb flow/modes.tcl constraints/shift.sdc constraints/capture.sdc $(BACKEND_INPUTS),))
+$(eval $(call stamp,4_cts,$(FLOW)/4_1_cts.odb flow/modes.tcl constraints/shift.sdc constraints/capture.sdc $(BACKEND_INPUTS),$(HOLD_MARGIN)))
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.sha
 	$(call run_stage,4_2_shift,MODES_INPUT=$(FLOW)/4_1_cts.odb MODES_OUTPUT=$(FLOW)/4_2_shift.odb \
-	    MODES_SDC=constraints/shift.sdc MODES_HOLD_MARGIN=10 $(OPENROAD) flow/modes.tcl)
+	    MODES_SDC=constraints/shift.sdc MODES_HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/modes.tcl)
 	$(call run_stage,4_3_capture,MODES_INPUT=$(FLOW)/4_2_shift.odb MODES_OUTPUT=$(FLOW)/4_cts.odb \
-	    MODES_SDC=constraints/capture.sdc MODES_HOLD_MARGIN=10 $(OPENROAD) flow/modes.tcl)
+	    MODES_SDC=constraints/capture.sdc MODES_HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/modes.tcl)
 
 # route.tcl writes 5_1_grt.odb, stops there unless the global routes have
 # no overflow and setup is within 30 ps, then writes 5_2_route.odb
-$(eval $(call stamp,5_route,$(FLOW)/4_cts.odb flow/route.tcl $(BACKEND_INPUTS),))
+$(eval $(call stamp,5_route,$(FLOW)/4_cts.odb flow/route.tcl $(BACKEND_INPUTS),$(HOLD_MARGIN)))
 $(FLOW)/5_2_route.odb: $(FLOW)/5_route.sha
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
 
@@ -182,13 +188,13 @@ clock-test:
 
 # Routed netlist and parasitics of the timed simulations
 SIM_INPUTS := NETLIST=$(FLOW)/6_final.v ODB=$(FLOW)/6_final.odb SPEF=$(FLOW)/6_final.spef \
-              ORDER_FILE=$(FLOW)/3_place_chains.txt
+              ORDER_FILE=$(FLOW)/4_cts_chains.txt
 
 # Scan shift through every chain of the routed netlist at zero delay, then
 # at 100 MHz with the SS and FF delays of the grade-switch SDF
 scan-shift: $(FLOW)/6_final.odb
 	@status=0; \
-	NETLIST=$(FLOW)/6_final.v ORDER_FILE=$(FLOW)/3_place_chains.txt bash tests/scan_shift/run.sh || status=1; \
+	NETLIST=$(FLOW)/6_final.v ORDER_FILE=$(FLOW)/4_cts_chains.txt bash tests/scan_shift/run.sh || status=1; \
 	for corner in SS FF; do \
 	    CORNER=$$corner $(SIM_INPUTS) bash tests/scan_shift/run.sh || status=1; \
 	done; exit $$status
@@ -252,6 +258,12 @@ check-cases: $(FLOW)/6_final.odb
 	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/must_fail.sh
 	bash tests/cases/eco_route_must_fail.sh
 	COMPARE_BUILD=build bash tests/cases/compare_builds_must_fail.sh
+	bash tests/cases/hold_classes_must_fail.sh
+
+# Hold buffers of every stage by the path each repairs, its corner and mode,
+# with the bar of 3,800 in all (HOLD_BUFFERS_MAX may tighten it)
+hold-classes: $(FLOW)/6_final.odb
+	bash scripts/hold_classes.sh $(FLOW) build/hold_classes
 
 # This build against another of the same commit (OTHER=folder)
 compare-builds:

@@ -247,6 +247,13 @@ foreach pin $macro_pins {
     # clocked the SRAMs 14 to 21 ps after the latest flop (334.7 to 349.3 ps
     # against 328.3 at placement). The buffer is the trunk's BUFx12f.
     set feed   [[$best findITerm A] getNet]
+    if {[info exists ::env(CTS_MACRO_FEED)] && $::env(CTS_MACRO_FEED) eq "parent"} {
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set feed [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
                     clkbuf_macro_[llength $macro_buffers]]
     set branch [odb::dbNet_create $block clknet_macro_[llength $macro_buffers]]
@@ -261,6 +268,12 @@ foreach pin $macro_pins {
         [expr {$best_distance / double($dbu)}]]
 }
 global_connect
+
+# ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+source flow/restitch.tcl
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -291,7 +304,7 @@ report_slack $report setup
 # The hold stage may also use the HB delay cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 set cells_hold [llength [$block getInsts]]
 set_cell_choice
 puts $report [format "%-28s %6d" "setup repair cells added" [expr {$cells_setup - $cells_before}]]

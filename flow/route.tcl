@@ -70,7 +70,7 @@ checkpoint route_5_repair_design
 repair_timing -setup -setup_margin 5 -verbose
 checkpoint route_6_repair_setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 checkpoint route_7_repair_hold
 set_cell_choice
 legalize

@@ -7,7 +7,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan_shift
 netlist=${NETLIST:-$root/build/flow/6_final.v}
-order=${ORDER_FILE-$root/build/flow/3_place_chains.txt}
+order=${ORDER_FILE-$root/build/flow/4_cts_chains.txt}
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 
 # Without CORNER the shift runs at zero delay on the kit's models. With

@@ -239,19 +239,25 @@ foreach pin $macro_pins {
             set best_distance $distance
         }
     }
-    # The macro gets a buffer of its own beside the leaf buffer, fed from the
-    # same net. Hung on the leaf itself, its pin load made that leaf's flops
+    # The macro gets a buffer of its own beside the nearest leaf buffer.
+    # Hung on the leaf itself, its pin load made that leaf's flops
     # the latest of the tree and took the skew from 80 to 92 ps. The SRAM
     # clock pin is 25 fF (0.025 in the macro's pF units), as much as a leaf
     # of 30 flops: a BUFx4 took 47.7 ps with a 77 ps slew into it and
     # clocked the SRAMs 14 to 21 ps after the latest flop (334.7 to 349.3 ps
     # against 328.3 at placement). The buffer is the trunk's BUFx12f.
+    #
+    # That buffer is fed one level above the leaf buffer, from the net that
+    # feeds the leaf buffer's driver. Fed like the leaf buffer, the leaf buffer the SRAMs were
+    # clocked 306 to 324 ps at SS, late in the flops' 266 to 328 ps, and the
+    # SRAM inputs' 50 ps hold (typical-only view) took 739 hold buffers in
+    # release 1.0.1. One level up they are clocked 286 to 306 ps, inside the
+    # flops' spread, and the tree stage adds 528 there (run record "Hold
+    # buffers by class", section 4).
     set feed   [[$best findITerm A] getNet]
-    if {[info exists ::env(CTS_MACRO_FEED)] && $::env(CTS_MACRO_FEED) eq "parent"} {
-        foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set feed [[[$iterm getInst] findITerm A] getNet]
-            }
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
         }
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \

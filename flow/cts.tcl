@@ -248,7 +248,7 @@ foreach pin $macro_pins {
     # against 328.3 at placement). The buffer is the trunk's BUFx12f.
     #
     # That buffer is fed one level above the leaf buffer, from the net that
-    # feeds the leaf buffer's driver. Fed like the leaf buffer, the leaf buffer the SRAMs were
+    # feeds the leaf buffer's driver. Fed like the leaf buffer, the SRAMs were
     # clocked 306 to 324 ps at SS, late in the flops' 266 to 328 ps, and the
     # SRAM inputs' 50 ps hold (typical-only view) took 739 hold buffers in
     # release 1.0.1. One level up they are clocked 286 to 306 ps, inside the

@@ -31,7 +31,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases hold-classes ir-budget grade-switch reference-pins compare-builds clean-flow cycle-carry sim-cases views-commit FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases hold-classes hold-classes-cases scan-rules ir-budget grade-switch reference-pins compare-builds clean-flow cycle-carry sim-cases views-commit FORCE
 
 all: place
 
@@ -157,6 +157,12 @@ ci-place: $(FLOW)/3_place.odb
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW)/3_place.odb
 
 CHECK_ODB ?= $(FLOW)/3_place.odb
+# The chains are stitched again after the tree, so the floorplan and scan
+# rules are read again on the tree stage's database, the last that orders
+# them (the rules script does not read a routed database)
+scan-rules: $(FLOW)/4_cts.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(FLOW)/4_cts.odb
+
 check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -166,7 +172,7 @@ signoff-ci:
 early: $(FLOW)/3_1_global.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/3_1_global.odb
 
-ci: signoff-ci clock-test four-state cycle-carry ci-place early
+ci: signoff-ci clock-test four-state cycle-carry hold-classes-cases ci-place early
 
 # The whole sign-off: every stage to GDS, the command, then the project's own
 # checks, each run whatever the others gave
@@ -258,12 +264,16 @@ check-cases: $(FLOW)/6_final.odb
 	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/must_fail.sh
 	bash tests/cases/eco_route_must_fail.sh
 	COMPARE_BUILD=build bash tests/cases/compare_builds_must_fail.sh
-	bash tests/cases/hold_classes_must_fail.sh
+	$(MAKE) hold-classes-cases
 
 # Hold buffers of every stage by the path each repairs, its corner and mode,
 # with the bar of 3,800 in all (HOLD_BUFFERS_MAX may tighten it)
 hold-classes: $(FLOW)/6_final.odb
 	bash scripts/hold_classes.sh $(FLOW) build/hold_classes
+
+# The classifier on its small case and on broken copies of it
+hold-classes-cases:
+	bash tests/cases/hold_classes_must_fail.sh
 
 # This build against another of the same commit (OTHER=folder)
 compare-builds:

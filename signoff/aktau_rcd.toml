@@ -140,7 +140,7 @@ model = ["models/fakeram7_128x64.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched by placement in the flow"
+reason = "scan flip-flops are swapped in and stitched in the flow, at placement and again by clock leaf after the tree"
 
 # ============================================================================
 # Power

@@ -10,10 +10,12 @@ GATE_MIN_FLOPS ?= 8
 PLACE_DENSITY  ?= 0.60
 # Hold margin of every repair on estimated parasitics (tree, shift, capture
 # and route stages), set once: sign-off keeps 5 ps of hold at FF over the
-# 10 ps uncertainty in the constraints, and extraction took up to 4.3 ps
-# from the global-route estimate in release 1.0.1 (+10.4 ps at global route,
-# +6.08 ps extracted). The ECO on the extracted database keeps the 5 ps alone.
-HOLD_MARGIN    ?= 10
+# 10 ps uncertainty in the constraints, and extraction took up to 7.7 ps from
+# the global-route estimate at the endpoints within 15 ps of hold at FF in
+# build I of the hold-buffer run (SRAM write data; median 0.6 ps), where a
+# margin of 10 left +3.8 ps at FF. The ECO on the extracted database keeps
+# the 5 ps alone.
+HOLD_MARGIN    ?= 13
 SIGNOFF_ARGS   ?=
 TOP_PARAMS     ?=
 

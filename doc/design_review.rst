@@ -13,9 +13,10 @@ The plan was reviewed before design work against the requirements alone, by work
 cases through it. A second set of cases was worked later against the plan and the specification.
 Each finding of those two reviews was shown with a failing case, and the plan or the
 specification was changed before the affected unit was written. A third review, of the clock
-roots after the RTL freeze, is in section 4, and a fourth, of release 1.0 as a clean clone
-builds it, in section 5. The last column names the test or run that covers the finding. A test
-marked *open* does not exist yet or does not pass yet, and stands in the project's pending list.
+roots after the RTL freeze, is in section 4, a fourth, of release 1.0 as a clean clone builds
+it, in section 5, and a fifth, of the hold buffers of release 1.0.1, in section 6. The last
+column names the test or run that covers the finding. A test marked *open* does not exist yet
+or does not pass yet, and stands in the project's pending list.
 
 2. First review
 ===============
@@ -211,4 +212,36 @@ No.  Failing case                          Severity  Fix                        
      update numbered three new                       number in each run                           GDS record and view equal, run record
      ``BUFx4f`` classes in an order                                                               ``stage_databases``
      that differed between runs
+===  ====================================  ========  ===========================================  ==========================================
+
+6. Hold-buffer review
+=====================
+
+The hold buffers of release 1.0.1 were sorted by the path each repairs (``make hold-classes``,
+run record ``hold_buffers``). Each large class was traced to its cause; the findings are listed
+below.
+
+===  ====================================  ========  ===========================================  ==========================================
+No.  Failing case                          Severity  Fix                                          Covered by
+===  ====================================  ========  ===========================================  ==========================================
+30   5,719 of release 1.0.1's 7,688 hold   medium    The tree stage stitches the chains again     ``make hold-classes`` on release 1.0.1's
+     buffers sat on scan hops: the                   leaf by leaf (``flow/restitch.tcl``): each   build C and on the trial and builds of
+     chains were stitched at placement,              root's leaves along a serpentine of bands,   the change; ``make scan-rules`` and
+     along bands, before any clock leaf              each leaf's flops as a short path; 8,749     ``make scan-shift`` on the restitched
+     existed, so only 2,445 of 10,035                hops within a leaf, 1,286 across; the        chains, run record ``hold_buffers``
+     hops joined two flops of one leaf               chain rules and the order file kept
+31   739 hold buffers sat on SRAM          low       Each SRAM clock buffer is fed one level      ``make hold-classes`` (529 into SRAMs at
+     inputs: the SRAM clock buffers,                 up the tree, from the net that feeds the     the tree stage in place of 736);
+     fed beside the nearest leaf                     nearest leaf buffer's driver, so the SRAMs   ``make figures`` (skew over flops and SRAM
+     buffer, clocked the SRAMs late                  are clocked inside the flops' spread         pins), run record ``hold_buffers``
+     among the flops (306 to 324 ps at
+     SS against 266 to 328), while
+     their typical-only views ask 50 ps
+     of hold on every input
+32   The hold margins stacked: 15 ps at    low       One margin, ``HOLD_MARGIN`` = 10 ps, for     Tree-stage trials and the builds of the
+     the tree stage, 10 ps in the test               every repair on estimated parasitics: the    change, run record ``hold_buffers``;
+     modes and at the route stage, over              5 ps that sign-off keeps at FF and the       hold at FF in the whole ``signoff`` run
+     the constraints' 10 ps uncertainty              drift from the global-route estimate to
+                                                     extraction; the ECO on the extracted
+                                                     database keeps 5 ps
 ===  ====================================  ========  ===========================================  ==========================================

@@ -88,6 +88,27 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_conges
 checkpoint route_9_end_incremental
 
 estimate_parasitics -global_routing
+
+# The hold repair judged the global routes as they stood before its own
+# buffers, and the legalization and the rerouting of the touched nets that
+# follow can take a path below the margin again: in build I of the
+# hold-buffer run 3 endpoints at FF, the worst at +8.1 ps against 10. One
+# more round repairs those on the rerouted nets (+10.1 ps in the trial of
+# that run that added it).
+set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+puts $report [format "%-28s %8.1f ps" "hold after the repair" $worst_hold]
+if {$worst_hold < $::env(HOLD_MARGIN)} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    set_cell_choice
+    legalize
+    global_connect
+    pin_access
+    checkpoint route_9b_pin_access
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_hold.rpt
+    checkpoint route_9c_end_incremental
+    estimate_parasitics -global_routing
+}
 report_slack $report repaired
 report_insertion $report grt
 report_cells $report repaired

@@ -139,3 +139,145 @@ save 14.8 mm of scan wire; the wire was kept. Trial c's classes on its ``4_cts.o
 (placement estimate): scan hops within a leaf 0, across leaves 567, into an SRAM 529, ports 784,
 crossings and capture 220, other register to register 83. Trials a and b were stopped in their
 global routes once c was chosen.
+
+6. Build I: the change with a margin of 10 ps
+=============================================
+
+A clean clone of ``e64de86`` with an empty ``build/`` ran ``make finish NUM_CORES=8`` from
+22:06. Its ``3_place.odb`` is byte-equal to release 1.0.1's, so the tree stage onward repeats
+trial c; the stage databases up to ``5_1_grt.odb`` gave trial c's figures. A second clone (J)
+was stopped in its tree stage to make room for trial K below.
+
+=================  ========
+Stage              I (s)
+=================  ========
+``4_1_cts``        348
+``4_2_shift``      126
+``4_3_capture``    160
+``5_route``        6,815
+``6_final``        232
+=================  ========
+
+- Global route: no overflow on any layer; 485,658 um of global routes against release 1.0.1's
+  470,212 (the longer chains), 45,777 nets against 51,310, 22.7% of the resources against 21.7%.
+  The route stage's ``repair_design`` inserted 122 buffers on 50 nets (39 on 21 in release
+  1.0.1) and its hold repair 36 buffers (5).
+- After the route stage's repair, legalization and incremental route, hold at FF was +8.1 ps
+  (a scan hop, ``slot_booked[23][14]`` to ``slot_command[33][23]``, with no buffer): three
+  endpoints fell under the 10 ps margin after the repair had met it. A probe on trial c's
+  ``5_1_grt.odb`` repaired them with 3 buffers in one more round.
+- Detailed routing: 0 violations. The finish stage's two-corner report: setup +51.3 ps at SS,
+  hold +15.6 ps at SS and **+3.8 ps at FF**, on ``staging_line[256]`` into pattern SRAM 2
+  (``wd_in[0]``), 1.2 ps under the 5 ps that the plan keeps at FF (sign-off asks 0).
+- Hold buffers, ``make hold-classes`` on the final database with its SPEF:
+
+==========================================  ======  ======  ========  ======  ======
+Class                                       tree    shift   capture   route   all
+==========================================  ======  ======  ========  ======  ======
+Scan hop within one clock leaf              0       0       0         0       0
+Scan hop across leaves                      566     0       1         16      583
+Into an SRAM                                528     0       1         7       536
+PHY and other ports                         13      427     344       7       791
+Crossings and capture                       0       0       220       0       220
+Register to register, from an SRAM          0       0       0         0       0
+Other register to register                  83      0       0         6       89
+All                                         1,190   427     566       36      2,219
+==========================================  ======  ======  ========  ======  ======
+
+Every one is held by FF. 2,219 is 29% of release 1.0.1's 7,688, under the bar of 3,800.
+
+7. The margin, from build I's drift
+===================================
+
+Two probe sessions at FF alone, in the flow constraints, listed the hold slack of every endpoint
+within 30 ps on build I's ``5_1_grt.odb`` (estimated from the global routes, as the route stage
+repaired) and on its ``6_final.odb`` with the SPEF. Of the 2,089 endpoints under 15 ps in the
+final database, the median moved by -0.6 ps from the estimate to the extraction, and the SRAM
+inputs among them by -4.2 ps (138 endpoints). The worst endpoints moved the most:
+
+==========================================  ===========  ========  ========
+Endpoint                                    Global       Final     Drift
+                                            route (ps)   (ps)      (ps)
+==========================================  ===========  ========  ========
+pattern SRAM 2 ``wd_in[0]``                 +11.50       +3.83     -7.67
+pattern SRAM 4 ``wd_in[0]``                 +12.73       +5.07     -7.66
+pattern SRAM 2 ``wd_in[37]``                +10.68       +5.24     -5.44
+``slot_write[15]`` SI                       +10.33       +5.25     -5.08
+``lane_tx[2]`` SI (read generator)          +10.21       +5.52     -4.69
+==========================================  ===========  ========  ========
+
+One endpoint lay under 5 ps and six under 6. The margin of 10 ps had been set from release
+1.0.1's worst path alone (+10.4 to +6.08 ps), which under-reads the drift on SRAM write data.
+Commit ``620b896`` sets ``HOLD_MARGIN`` to 13 ps (the 5 ps kept at FF and the 7.7 ps drift) and
+adds to the route stage the second hold round that the probe showed, run only when its own
+rerouting leaves hold under the margin.
+
+Two further trials, stopped once their answer was read:
+
+- K: the margin at 12 ps, without the second round, from the same placement (7 threads): the
+  tree stage added 1,383, ``shift`` 435 and capture 570; after the route stage's repair (54
+  buffers for 55 endpoints) hold at FF was +9.0 ps, 3 ps under its margin, so a larger margin
+  alone does not carry through the route stage's rerouting.
+- L: build I's ``4_cts.odb`` with the second round (7 threads): after the first round +8.1 ps,
+  after the second (3 buffers) +10.1 ps at FF. It was stopped in detailed routing, since the
+  drift to extraction, not the round, set build I's miss.
+
+8. Before and after
+===================
+
+Release 1.0.1 is build D of its release run (``signoff run --release``, commit ``5517d12``);
+build I is the whole ``signoff run`` at ``e64de86``'s flow (run from ``620b896``'s tree, whose
+``signoff`` inputs are the same, with ``-D flow=`` on I's folder). Power is the ``signoff`` power
+check's, on the workload at TT. Skew, insertion and match are ``scripts/figures.sh`` on each
+final database.
+
+==========================================  ==================  ==================
+Figure                                      Release 1.0.1 (D)   Build I
+==========================================  ==================  ==================
+Hold buffers, all stages                    7,688               2,219
+Placed instances                            51,653              46,267
+Cell area (um2)                             8,248.9             7,700.3
+Utilization, ``signoff`` (%)                45.59               43.66
+Utilization of the L (%)                    58.8                56.3
+Wire length (um)                            373,747             393,347
+Vias                                        564,787             564,394
+Power on the workload, TT (mW)              52.54               52.48
+- clock                                     6.858               6.873
+- sequential (registers)                    5.191               5.186
+- combinational                             1.369               1.300
+- macros                                    39.124              39.124
+Leakage, TT (mW)                            1.2185              1.2186
+Energy of the workload (nJ)                 511.40              510.83
+Setup, ``ddr7200`` / ``ddr4800`` SS (ps)    +51.7 / +314.4      +51.3 / +312.7
+Hold, SS / FF, every mode (ps)              +21.8 / +6.06       +25.7 / +3.83
+Skew over flops and SRAM pins, SS / FF      62.0 / 46.9         63.4 / 47.5
+Insertion, latest sink, SS (ps)             335.8 / 334.5       336.6 / 336.7
+Insertion, latest sink, FF (ps)             223.8 / 223.8       223.3 / 223.8
+Match of the grades, SS / FF (ps)           1.3 / 0.0           0.1 / 0.5
+PHY port registers, latest, SS (ps)         332.3               332.8
+Static drop, VDD (%)                        0.863               0.863
+Router and DRC markers                      0 / 0               0 / 0
+==========================================  ==================  ==================
+
+The hold buffers fell by 71% and the placed instances by 10%, but the power on the workload by
+0.1% alone: the macros take 39.1 of the 52.5 mW, the buffers were ``HB4xp67`` cells of small
+leakage, and the combinational share, where they sat, fell by 5%. The longer scan chains cost
+19.6 mm of wire (5%) and no via. In build I's ``signoff`` run 28 checks passed; ``rebuilt``
+failed (the committed views are release-era, 4 of 14 items passed) and ``record`` failed (cell
+area and wire length beyond 2% of ``runs/signoff.csv``); both stand in ``signoff/pending`` until
+release 1.1 commits its views and record. The own checks other than the figures and the hold
+classes were not run on build I, since its flow was superseded before they could be.
+
+9. Not done
+===========
+
+- Build M of ``620b896`` (margin 13 ps, second round) was started from release 1.0.1's placement
+  at 00:29 and had not finished its route stage when this record was written; its tree stage
+  added 1,538, ``shift`` 449 and capture 563 hold buffers (2,550 before the route stage). Whether
+  it keeps 5 ps at FF is not known yet.
+- Release 1.1 (two builds from empty folders, views, ``--record``, a clean-clone sign-off and the
+  ``--release`` run) is not made.
+- The cross-leaf hops were chosen by the leaves' serpentine order alone; ordering them so that
+  each goes from a later leaf to an earlier one was not tried.
+- The PHY input buffers of ``shift`` and capture (763) are asked by the specification's port
+  constraints and were left.

@@ -21,17 +21,20 @@ route stage now repeats, since the flow mirrors cells in an order that the datab
 spread, where the README had quoted a skew that counted flops alone. Releases are listed in
 `doc/releases.rst`. Open items are listed under "Closed and open".
 
-**Main after release 1.0.1 (flow of commit `6e9e75c`, views of `7571c56`).** The route stage runs a full pin access ahead of
-the incremental global route's update, so the stage databases now repeat byte for byte: two
-builds of the route and finish stages (E and F, 8 threads each, side by side, from the release's
-`4_cts.odb`) gave equal databases from `5_1_grt.odb` to `6_final.odb`, and equal DEF, GDS
-records, netlist, SPEF and views. A clean clone of `7571c56` with an empty `build/` (G) then
-gave the same files again, every stage database byte for byte, and its views equal the
-committed ones. Detailed routing parts from the release's by a few wires, so the Liberty views
-were committed again (each value within 0.001 ps). On F, the whole `signoff` run gave SIGNOFF
-PASS; on E, whose database is the same, every own check passed (run record
-`runs/stage_databases.rst`). The table below gives these builds' figures. No release has been
-made from these commits.
+**Main after release 1.0.1: hold-buffer recovery for release 1.1, under way (flow of commit
+`620b896`).** Release 1.0.1 carries 7,688 hold buffers, 74% of them on scan hops between clock
+leaves. `make hold-classes` now sorts every stage's hold buffers by the path each repairs
+(run record `runs/hold_buffers.rst`). The tree stage stitches the scan chains again leaf by
+leaf, the SRAM clock buffers hang one level up the tree, and one hold margin serves every repair
+on estimated parasitics. Build I of `e64de86` (margin 10 ps), from an empty `build/`, has 2,219
+hold buffers and 46,267 placed cells (release 1.0.1: 7,688 and 51,653), every `signoff` check
+but `rebuilt` passing, and hold at FF of +3.8 ps on an SRAM write-data input, under the 5 ps the
+plan keeps at FF. Commit `620b896` raises the margin to 13 ps from build I's estimate-to-extraction
+drift and adds a second hold round to the route stage; its build M was still routing when this
+README was written, so the flow of main has no routed result yet. The committed views are
+still those of `7571c56`, so `rebuilt` fails on a build of main until the views of release 1.1
+are committed (pending row `rebuilt`). The table below gives the figures of builds E and F,
+made by the flow of `6e9e75c`.
 
 ## Targets and results
 
@@ -88,8 +91,10 @@ Closed:
   counter's carries (`make cycle-carry`);
 - constraints for the three modes and for capture;
 - the flow to GDS within the frozen outline: synthesis, scan swap, floorplan, power grid,
-  placement with scan stitching, clock tree with split leaves, hold repair of `shift` and capture,
-  routing and finish;
+  placement with scan stitching, clock tree with split leaves and the chains stitched again by
+  clock leaf, hold repair of `shift` and capture, routing and finish;
+- the hold buffers of every stage sorted by the path each repairs (`make hold-classes`, with its
+  bar of 3,800 and its bad cases): release 1.0.1's 7,688 against build I's 2,219;
 - the whole `signoff` run (SIGNOFF PASS, `record` within 2% of `runs/signoff.csv`) and every own
   check of `make signoff` on the same database: scan shift at zero delay, SS and FF, the grade
   switch at SS and FF, hold on crossings, clock and layout figures, capture timing, drop against
@@ -109,6 +114,10 @@ Closed:
   built side by side gave equal results.
 
 Open (each stands in `signoff/pending`):
+- release 1.1, the hold-buffer recovery: the flow of `620b896` (margin 13 ps, second hold round
+  at the route stage) has no routed build yet, and the views of main are those of `7571c56`, so
+  `rebuilt` fails on a build of main (row `rebuilt`); hold at FF of at least 5 ps is unconfirmed
+  for that flow (build I, margin 10 ps: +3.8 ps);
 - mutant 96, the carry into bits 47:36 of the cycle counter, survives the bench: it first acts
   after 2^36 core cycles, and no bench run may preset the counter. `make cycle-carry` presets it
   outside the bench and rejects the mutant, but that does not count in the `signoff` score;
@@ -150,11 +159,11 @@ Icarus Verilog 13 and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts a
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: the lock, design, bench, coverage and mutant checks of `signoff`, the clock-root, four-state and cycle-carry simulations, the flow through placement and scan stitching with its checks and the floorplan and scan rules, and `signoff run --early` |
+| `make ci` | The test command: the lock, design, bench, coverage and mutant checks of `signoff`, the clock-root, four-state and cycle-carry simulations, the hold-buffer classifier's cases, the flow through placement and scan stitching with its checks and the floorplan and scan rules, and `signoff run --early` |
 | `make signoff` | Every stage to GDS, the hand-off views, the whole `signoff` run, then every own check (`scripts/own_checks.sh`) |
 | `make place` | Synthesis, scan swap, floorplan, power grid, placement and scan stitching into `build/flow/` |
 | `make cts route finish` | Clock tree, hold of the test modes, routing and GDS |
-| `make scan-shift hold-crossings figures capture-timing ir-budget check-cases grade-switch` | The own checks of the final database, one at a time |
+| `make scan-shift hold-crossings hold-classes figures capture-timing ir-budget check-cases grade-switch` | The own checks of the final database, one at a time; `make scan-rules` reads the floorplan and scan rules on the tree stage's database, where the chains are stitched again |
 | `make views abstract-test` | Hand-off views and the abstract test in a scratch chip |
 | `make compare-builds OTHER=folder` | Compares `build/` with another build folder of the same commit: stage databases by bytes (where they differ, it says whether their DEF, guides and access points differ too), the DEF, GDS records, netlist, SPEF and views |
 | `make reference-pins` | Chooses the reference register of each mode and clock on the final database and writes `constraints/reference_pins.txt` (by hand, after a release build) |

@@ -31,7 +31,16 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 16     Repeat builds (two)     SIGNOFF PASS         +51.7     0        +6.06    0         0      8,249        repeat_builds
 17     Release 1.0.1 (two)     SIGNOFF PASS         +51.7     0        +6.06    0         0      8,249        release_1_0_1
 18     Route-onward (two)      SIGNOFF PASS         +51.7     0        +6.08    0         0      8,249        stage_databases
+19     Leaf-stitch trials a-c  tree stage, one GRT  +33.1     0        +8.1     0         n/a    7,700        hold_buffers
+20     Build I (margin 10)     SIGNOFF FAIL         +51.3     0        +3.83    0         0      7,700        hold_buffers
+21     Trials K and L          global route         +33.1     0        +10.1    0         n/a    n/a          hold_buffers
+22     Build M (margin 13)     global route         +33.1     0        +13.0    0         n/a    7,740        hold_buffers
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
+
+Build I failed ``rebuilt`` and ``record`` alone, both expected of a changed flow before its
+views and record are committed; its hold at FF (+3.83 ps) was under the 5 ps kept at FF. Build M's
+figures are those of its global routes; it was still in detailed routing when the record was
+written.
 
 The fifth and sixth databases failed ``crossings``, ``electrical`` and ``clocks``, and ``clocks``
 alone. Their slack and area figures were kept only in the build folder of a machine that was

@@ -265,8 +265,13 @@ leakage, and the combinational share, where they sat, fell by 5%. The longer sca
 19.6 mm of wire (5%) and no via. In build I's ``signoff`` run 28 checks passed; ``rebuilt``
 failed (the committed views are release-era, 4 of 14 items passed) and ``record`` failed (cell
 area and wire length beyond 2% of ``runs/signoff.csv``); both stand in ``signoff/pending`` until
-release 1.1 commits its views and record. The own checks other than the figures and the hold
-classes were not run on build I, since its flow was superseded before they could be.
+release 1.1 commits its views and record. Of the own checks, build I ran the figures, the hold classes, the
+floorplan and scan rules on its ``4_cts.odb`` (``scripts/check_floorplan.tcl``: every rule
+passed, 10,068 of 10,068 scan flops on a chain, core chains 311 to 312) and the scan shift at
+zero delay on its final netlist against ``4_cts_chains.txt`` (``tests/scan_shift/run.sh``: 33
+of 33 chains pass, each in the order of the file, 345 s). The scan shift at SS and FF, the grade
+switch, hold on crossings, capture timing, the planted cases and the abstract test were not run
+on build I, since its flow was superseded before they could be.
 
 9. Not done
 ===========

@@ -149,6 +149,10 @@ Known weaknesses:
   pin-access data (release 1.0.1 and the builds after it differ by a few wires) was not traced;
 - hold at FF is +6.08 ps, on a path into pattern SRAM 1 whose 50 ps hold comes from the
   SRAM's typical-only view;
+- the hold margin of 13 ps on main rests on the drift from the global-route estimate to
+  extraction measured in one build (build I, up to 7.7 ps on SRAM write data), and the chains
+  stitched by clock leaf take 19.6 mm more wire than the placement's (run record
+  `runs/hold_buffers.rst`);
 - the hand-off Liberty views carry no derate and take the late clock to output at each corner,
   so hold at the chip is slightly optimistic; the scratch chip's DRC covers windows along the
   blocks' edges only.

@@ -273,6 +273,9 @@ of 33 chains pass, each in the order of the file, 345 s). The scan shift at SS a
 switch, hold on crossings, capture timing, the planted cases and the abstract test were not run
 on build I, since its flow was superseded before they could be.
 
+CI: a clean clone of ``cab1e49`` ran ``.ci/run`` with an empty ``HOME``: status 0 in 44
+minutes, beside build M. The commits after it change the run records and the README alone.
+
 9. Not done
 ===========
 
@@ -283,8 +286,6 @@ on build I, since its flow was superseded before they could be.
   after the first round was +12.2 ps and after the second +13.0 ps, at the margin. Detailed
   routing had not finished when this record was written, so whether M keeps 5 ps at FF after
   extraction is not known yet.
-- CI: a clean clone of ``cab1e49`` ran ``.ci/run`` with an empty ``HOME``: status 0 in 44
-  minutes, beside build M. The commits after it change the run records and the README alone.
 - Release 1.1 (two builds from empty folders, views, ``--record``, a clean-clone sign-off and the
   ``--release`` run) is not made.
 - The cross-leaf hops were chosen by the leaves' serpentine order alone; ordering them so that

@@ -283,9 +283,9 @@ minutes, beside build M. The commits after it change the run records and the REA
   at 00:29 (8 threads). Its tree stage added 1,538, ``shift`` 449 and capture 563 hold buffers,
   and its route stage 51 in the first round and 4 in the second: 2,605 in all at global route,
   with 46,656 cells and 7,739.6 um2. The global routes have no overflow (486,456 um). Hold at FF
-  after the first round was +12.2 ps and after the second +13.0 ps, at the margin. Detailed
-  routing had not finished when this record was written, so whether M keeps 5 ps at FF after
-  extraction is not known yet.
+  after the first round was +12.2 ps and after the second +13.0 ps, at the margin. It was
+  stopped in its third detailed-routing iteration (3,060 markers) at 02:31 to end the work
+  between runs, so whether M keeps 5 ps at FF after extraction is not known yet.
 - Release 1.1 (two builds from empty folders, views, ``--record``, a clean-clone sign-off and the
   ``--release`` run) is not made.
 - The cross-leaf hops were chosen by the leaves' serpentine order alone; ordering them so that

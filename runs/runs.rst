@@ -39,8 +39,7 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 
 Build I failed ``rebuilt`` and ``record`` alone, both expected of a changed flow before its
 views and record are committed; its hold at FF (+3.83 ps) was under the 5 ps kept at FF. Build M's
-figures are those of its global routes; it was still in detailed routing when the record was
-written.
+figures are those of its global routes; it was stopped in its third detailed-routing iteration.
 
 The fifth and sixth databases failed ``crossings``, ``electrical`` and ``clocks``, and ``clocks``
 alone. Their slack and area figures were kept only in the build folder of a machine that was

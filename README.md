@@ -31,8 +31,8 @@ hold buffers and 46,267 placed cells (release 1.0.1: 7,688 and 51,653), every `s
 but `rebuilt` passing, and hold at FF of +3.8 ps on an SRAM write-data input, under the 5 ps the
 plan keeps at FF. Commit `620b896` raises the margin to 13 ps from build I's estimate-to-extraction
 drift and adds a second hold round to the route stage; its build M reached global route with
-2,605 hold buffers, no overflow and +13.0 ps of hold at FF, and was still in detailed routing
-when this README was written, so the flow of main has no routed result yet. The committed views are
+2,605 hold buffers, no overflow and +13.0 ps of hold at FF, and was stopped in its detailed routing
+before it finished, so the flow of main has no routed result yet. The committed views are
 still those of `7571c56`, so `rebuilt` fails on a build of main until the views of release 1.1
 are committed (pending row `rebuilt`). The table below gives the figures of builds E and F,
 made by the flow of `6e9e75c`.

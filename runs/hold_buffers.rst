@@ -276,6 +276,11 @@ on build I, since its flow was superseded before they could be.
 CI: a clean clone of ``cab1e49`` ran ``.ci/run`` with an empty ``HOME``: status 0 in 44
 minutes, beside build M. The commits after it change the run records and the README alone.
 
+Build I's routed layout, as its finish stage drew it:
+
+.. image:: hold_buffers_build_i.png
+   :width: 600
+
 9. Not done
 ===========
 

@@ -34,7 +34,8 @@ drift and adds a second hold round to the route stage; its build M reached globa
 2,605 hold buffers, no overflow and +13.0 ps of hold at FF, and was stopped in its detailed routing
 before it finished, so the flow of main has no routed result yet. The committed views are
 still those of `7571c56`, so `rebuilt` fails on a build of main until the views of release 1.1
-are committed (pending row `rebuilt`). The table below gives the figures of builds E and F,
+are committed (pending rows `aktau_rcd:rebuilt` and `aktau_rcd:record`); build I's layout is
+`runs/hold_buffers_build_i.png`. The table below gives the figures of builds E and F,
 made by the flow of `6e9e75c`.
 
 ## Targets and results
@@ -117,8 +118,9 @@ Closed:
 Open (each stands in `signoff/pending`):
 - release 1.1, the hold-buffer recovery: the flow of `620b896` (margin 13 ps, second hold round
   at the route stage) has no routed build yet, and the views of main are those of `7571c56`, so
-  `rebuilt` fails on a build of main (row `rebuilt`); hold at FF of at least 5 ps is unconfirmed
-  for that flow (build I, margin 10 ps: +3.8 ps);
+  `rebuilt` and `record` fail on a build of main (rows `aktau_rcd:rebuilt`, `aktau_rcd:record`);
+  hold at FF of at least 5 ps is unconfirmed for that flow (row `hold_ff_5ps`; build I, margin
+  10 ps: +3.83 ps);
 - mutant 96, the carry into bits 47:36 of the cycle counter, survives the bench: it first acts
   after 2^36 core cycles, and no bench run may preset the counter. `make cycle-carry` presets it
   outside the bench and rejects the mutant, but that does not count in the `signoff` score;

@@ -123,10 +123,11 @@ Port                 Dir    Width  Function
 3.1 Framing and parity
 ----------------------
 
-A command starts on a CK whose ``ca_cs_n`` bit is 0. Its command word decides its length. A
-word whose CA[1:0] is 2'b00 (ACT) or whose CA[2:0] is 3'b101 (RD, WR, MRR, MRW and the other
-column commands) takes two CK. The CK after the first is its second CK whatever ``ca_cs_n``
-says, and this may be CK0 of the next ``core`` cycle. Every other command takes one CK. CK that
+A command starts on a CK whose ``ca_cs_n`` bit is 0. CA1 of its command word gives its length,
+as in the DDR5 command truth table: a word with CA1 = 0 (ACT, WRP, MRW, MRR, WR, RD and the
+reserved two-cycle codes) takes two CK, and a word with CA1 = 1 takes one. The CK after the
+first is its second CK whatever ``ca_cs_n`` says, and this may be CK0 of the next ``core``
+cycle. CK that
 belong to no command (deselect) are ignored, including their parity.
 
 Parity is even per half-CK: the XOR of the seven CA bits of a half and its parity bit must be 0.
@@ -148,8 +149,8 @@ Command    First-CK code                     Action
 =========  ================================  ==========================================================
 RD         CA[4:0] = 5'b11101                Books a read burst
 WR         CA[4:0] = 5'b01101                Books a write burst
-MRW        CA[4:0] = 5'b00101                Records ``CB[7:0]`` as the mode register address and
-                                             ``CA[12:5]`` as the data in ``MRW_LAST``
+MRW        CA[4:0] = 5'b00101                Records ``CA[12:5]`` as the mode register address and
+                                             ``CB[7:0]`` as the data in ``MRW_LAST``
 other      any other code                    Counted in ``COMMANDS`` only
 =========  ================================  ==========================================================
 

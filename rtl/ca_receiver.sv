@@ -54,8 +54,7 @@ module ca_receiver (
     logic [3:0] two_clock_code;
 
     for (genvar clock = 0; clock < 4; clock++) begin : g_code
-        assign two_clock_code[clock] = (data_captured[14 * clock +: 2] == 2'b00)
-                                     | (data_captured[14 * clock +: 3] == 3'b101);
+        assign two_clock_code[clock] = ~data_captured[14 * clock + 1];
     end
 
     // The CK after a two-CK first CK is its second CK whatever chip select says

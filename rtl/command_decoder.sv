@@ -297,8 +297,8 @@ module command_decoder #(
     always_ff @(posedge core_clock) begin
         for (int clock = 0; clock < 4; clock++) begin
             if (mode_write[clock]) begin
-                mrw_address <= second_word[clock][7:0];
-                mrw_data    <= first_word[clock][12:5];
+                mrw_address <= first_word[clock][12:5];
+                mrw_data    <= second_word[clock][7:0];
             end
         end
     end

@@ -104,8 +104,9 @@ Port                 Dir    Width  Function
 ------------------
 
 The sequencer ports are below. ``seq_grade`` is asynchronous and is synchronized into ``core``.
-The outputs are registered on ``core``. ``seq_grade_ack`` follows a switch one or two ``core``
-cycles after the new PHY clock starts, and the sequencer sends no CA until it equals
+The outputs are registered on ``core``. ``seq_grade_ack`` follows a switch at the fifth or sixth
+``core`` edge of the new PHY clock, once the decoder uses the new grade's latencies
+(``STATUS.grade`` at the first or second), and the sequencer sends no CA until it equals
 ``seq_grade``. A grade switch leaves every register, counter and the fail log as they were.
 
 ===================  =====  =====  ==========================================================
@@ -159,8 +160,9 @@ two half-bursts; 0 for burst chop BC8, one half-burst). Half-burst *h* of a burs
 line ``{CB[6:0], h}``. Every decoded command, blocked or not, counts once in ``COMMANDS``.
 
 A ``core`` cycle can complete two RD or WR commands. Only the first (earlier first CK) is booked.
-The second is dropped and counted in ``DROPPED``, because legal DDR5 timing keeps RD and WR at
-least 8 CK apart.
+A command blocked by parity does not count as the first. The second is dropped, counted in
+``DROPPED`` and flagged in ``STATUS.dropped``. Legal DDR5 timing keeps RD and WR at least 8 CK
+apart.
 
 3.3 Latency and bus cycle
 -------------------------
@@ -173,7 +175,8 @@ The read and write latencies of each grade are programmed in CK in ``LATENCY_A``
 where *L* is RL for RD and WL for WR, and RCD and DB are the adders of the grade in use. The
 half-burst *h* has bus cycle ``B = floor(start / 8) + h`` and UI offset ``o = start mod 8``
 (0, 2, 4 or 6). Nibble *n* then carries its data from UI ``8B + o + d(n)`` for 8 UI, where
-*d(n)* is the nibble's delay (``READ_DELAY`` or ``WRITE_DELAY``, 0 to 7 UI).
+*d(n)* is the nibble's delay (``READ_DELAY`` or ``WRITE_DELAY``, 0 to 7 UI). A half-burst takes
+d(n) as the register holds it at E(B-1) for a read and at E(B+3) for a write.
 
 3.4 Booking rules
 -----------------
@@ -231,7 +234,7 @@ counts in ``WRITES``. One with any fail bit counts in ``FAILS`` and is written t
 
 Each lane has a read LFSR and a write LFSR of 15 bits, polynomial x^15 + x^14 + 1. A UI takes
 bit 14 of the state and then shifts the state left by one, with bit 0 becoming the XOR of bits 14
-and 13. A write to ``LFSR_SEED`` loads every lane *i* (0 to 39) of both sets with
+and 13. A write to ``LFSR_SEED`` loads every lane *i* = 4n + l (0 to 39) of both sets with
 ``SEED ^ (i + 1)``. The read set advances 8 UI for each LFSR read half-burst played, the write
 set 8 UI for each LFSR write half-burst checked. A state of 0 stays 0. Every state is 0 after a
 ``core`` reset, so LFSR patterns need a write of ``LFSR_SEED`` first. A seed write that meets an
@@ -253,8 +256,9 @@ The log holds 128 entries of 192 bits in three 128x64 macros. A failing half-bur
 the write pointer, which then advances. When 128 entries are held, further failing half-bursts
 are counted in ``FAILS`` but not written, and ``STATUS.log_overflow`` is set. Writing
 ``LOG_CONTROL.clear`` empties the log and clears the overflow flag. A clear that meets a log write
-in the same cycle acts first, so the entry is kept at index 0. The entry is laid out as
-below.
+in the same cycle acts first, so the entry is kept at index 0. The cycle counter is 0 in the
+first ``core`` cycle after ``core_reset`` ends and adds one in every ``core`` cycle, across grade
+switches. The entry is laid out as below.
 
 =============  ===========================================================================
 Bits           Field
@@ -275,7 +279,9 @@ Bits           Field
 ----------
 
 ``ahb_hreadyout`` and ``ahb_hresp`` are low from the fall of ``rst_fabric_n`` until the port has
-left reset, which is the fourth edge of its restarted clock after ``rst_fabric_n`` rises. They are
+left reset, which is the fourth edge of its restarted clock after ``rst_fabric_n`` rises:
+``ahb_hreadyout`` rises at the ninth ``clk_fabric`` edge after ``rst_fabric_n`` rises (the tenth
+where the rise meets an edge). They are
 held low by the port's reset synchronizer, which asserts at the pin, because the ``fabric`` root
 is stopped during the reset and, from power-up, the port's own flip-flops hold unknown values. A
 master released with the port therefore waits in its first address phase.
@@ -320,15 +326,20 @@ Offset   Name               Access  Reset        Fields
 0x044    ``COMMANDS``       RO      0            Framed commands decoded
 0x048    ``MRW_LAST``       RO      0            [7:0] address, [15:8] data of the last MRW
 0x04C    ``COUNT_CLEAR``    WO      0            [0] clears the seven counters above
-0x080    ``STAGING0..9``    RW      0            Staging line, word *w* is nibble *w* (0x080 + 4w)
+0x080    ``STAGING0..9``    RW      0            Staging line (0x080 + 4w): word *w* is nibble *w*,
+                                                    bit 8l + u lane *l* in UI *u*, as on the data buses
 0x0C0    ``LOG_DATA0..5``   RO      0            Fetched log entry, word *w* is bits 32w+31 to 32w
 =======  =================  ======  ===========  ===================================================
 
 ``STATUS`` holds: [0] idle, as on ``seq_idle``; [1] grade in use; [2] pattern busy; [3] log
 busy; [4] log_overflow; [5] dropped, sticky since the last ``COUNT_CLEAR``; [15:8] entries held
 in the log (0 to 128). Counters are 32 bits and wrap. ``COUNT_CLEAR`` clears the six counters,
-``MRW_LAST`` and ``STATUS.dropped``. An event in the cycle of the clear is counted after it. Two
-MRW in one cycle record the later one.
+``MRW_LAST`` and ``STATUS.dropped``. An action bit (``COUNT_CLEAR``, ``LOG_CONTROL``,
+``PATTERN_CMD``) acts when written 1. For a half-burst of bus cycle *B* and a command whose last
+CK is in cycle *n*, ``READS`` counts at E(B-2), ``WRITES`` and ``FAILS`` at E(B+7),
+``PARITY_ERRORS`` and ``COMMANDS`` at E(n+4), and ``DROPPED`` and ``STATUS.dropped`` at E(n+5);
+``MRW_LAST`` changes at E(n+3), and the log count and overflow at E(B+6); a count taken at the
+edge of a clear is kept. Two MRW in one cycle record the later one.
 
 The reset latencies are RL 58, WL 56, RCD 2 and DB 2 for DDR5-7200 (62 CK of total read
 latency), and RL 40, WL 38, RCD 2 and DB 2 for DDR5-4800 (44 CK). The grade in use selects the
@@ -347,11 +358,12 @@ arrives in the same cycle as an AHB write of a staging word wins. The copy takes
 half-burst uses the pattern memory, which means a cycle in which neither issue register holds a
 half-burst. Each half-burst of unbroken traffic delays it by one cycle, so under continuous
 traffic it waits until the traffic pauses, and software commits between test steps. A write to
-the staging line while busy has an undefined effect on the line being committed. A ``core`` reset
+``PATTERN_LINE`` or to the staging line while busy has an undefined effect on the copy. A ``core`` reset
 abandons a pending commit or fetch and clears the staging line.
 
 A log entry is read by writing its index to ``LOG_FETCH`` and polling ``STATUS.log_busy``, after
-which ``LOG_DATA0..5`` hold it. The fetch takes the first cycle in which no failing half-burst is
+which ``LOG_DATA0..5`` hold it. A ``LOG_FETCH`` write while ``log_busy`` is 1 is ignored, and
+``LOG_DATA0..5`` hold the previous entry until ``log_busy`` falls. The fetch takes the first cycle in which no failing half-burst is
 being written into the log macros. Reading an index at or above the count of held entries returns the stale contents
 of that entry.
 

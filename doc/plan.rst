@@ -206,10 +206,11 @@ Otherwise ``grade_select`` 1 selects ``phy_b`` and 0 selects ``phy_a``, and the 
 ``core`` is in reset. A source opens its gate only after it has seen every other source off in two
 successive cycles of its own clock. A source counts as off when its enable and the copy of the
 enable taken on its falling edge are both low, because the ICG passes the high phase in which the
-enable falls. ``core`` therefore shows only whole phases of one source (no phase under 555 ps
-once the power-up reset has closed the gates that woke up open).
+enable falls. ``core`` therefore shows only whole phases of one source, at least 500 ps at the
+roots, once the power-up reset has closed the gates that woke up open.
 A grade switch stops ``core`` for 6 to 10 ns. Entering shift stops it for 41 to 51 ns, since
-``clk_scan`` is slow, and leaving shift for 14.5 to 18.3 ns (bench run ``test=switch``).
+``clk_scan`` is slow, and leaving shift for 14.5 to 18.3 ns (bench run ``test=switch``). Stops are measured from the
+last ``core`` edge of the old source to the first of the new.
 ``core_reset`` and ``fabric_reset`` stay low through every switch and through shift entry and
 exit. ``grade_active`` is 1 while ``phy_b`` drives ``core`` and follows the mux one or two ``core``
 cycles after the restart. Its running flag is sampled on ``core`` after the tree, so the fall
@@ -224,12 +225,13 @@ flip-flops are not scanned. The ``fabric`` root after its mux is timed as the cl
 
 ``seq_grade`` is synchronized into ``core``. The grade request passes to the ``core`` mux only
 while the block is idle, which means no valid slot in the time wheel, no framed CK in the CA
-input register, no held first CK and no registered parity decision in the decoder, no enable high or pending in the read output windows,
+input register, no held first CK and no RD or WR in the decoder waiting to be booked, no enable high or pending in the read output windows,
 and no half-burst in the write checker or the log pipeline. ``seq_idle`` reports the same state,
 registered. Once the request has passed, the running source drops its enable and the other
 source starts after the interlock, so ``core`` has no pulse shorter than the shorter source's
 half period, and no cycle is lost or repeated for booked work because none is in flight. The
-grade that selects latencies (``seq_grade_ack``, ``STATUS.grade``) is the mux's enabled side.
+grade that selects latencies is the mux's enabled side (``STATUS.grade``), and ``seq_grade_ack``
+follows it four cycles later.
 The sequencer changes ``seq_grade`` only while ``seq_grade_ack`` equals it, and sends no CA
 between a change of ``seq_grade`` and ``seq_grade_ack`` following it.
 
@@ -244,7 +246,8 @@ four edges in reset, and then closes its gate through its own flip-flops. The ``
 at once. A reset never opens a gate, except where the pin falls inside the capture window of a
 source's enable flip-flop as it opens. That gate then passes four or five edges in reset, no more
 than a running source, and closes. After
-``rst_core_n`` rises the mux restarts on ``phy_a`` (``scan`` in test mode), and ``core_reset`` is
+``rst_core_n`` rises the mux restarts on ``phy_a`` (``scan`` in test mode), and the block then
+moves to the grade that ``seq_grade`` requests once idle, as at a switch. ``core_reset`` is
 released on the fourth ``core`` edge after the restart, 7.8 to 9.3 ns after the pin. The release is
 set by the first running flag that ``core`` sees after the pin, in a flip-flop that the pin
 clears through a reset synchronizer of its own, released on the second ``core`` edge after the
@@ -284,7 +287,7 @@ never taken as a second CK.
 At power-up both resets must be asserted together. The mux flip-flops wake up at random, and a
 root whose reset is not asserted may stay stopped while ``clk_scan`` is stopped, with its logic
 never cleared. Before the gates close in the power-up reset, two ``core`` gates may be open at
-once and ``core`` may show phases under 555 ps. Only logic in reset sees them, and four whole
+once and ``core`` may show phases under 500 ps. Only logic in reset sees them, and four whole
 edges follow the restart.
 
 Leaving shift resets neither root, so the mux returns to the grade held in the ``grade_select``
@@ -399,9 +402,9 @@ The die side follows from the L being three quarters of the square, and is round
 ------------------------------
 
 The bottom band is 32.4 um high and holds the ten nibble slices, each 17.06 um wide under its
-own 100 pins, with the fan-in gates of its flip-flops. The pattern macros stand above it at a
-pitch of one fifth of the die side, 42 um tall, so their tops lie at about 85 um, below the
-notch at 85.3 um less the 10 um margin that the floorplan check holds.
+own 76 pins, with the fan-in gates of its flip-flops. The pattern macros stand above it at a
+pitch of one fifth of the die side, 42 um tall, so their tops lie at 74.4 um, 10.9 um below the
+notch at 85.3 um and so outside the 10 um margin that the floorplan check holds.
 
 10.3 Clock budget
 -----------------

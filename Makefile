@@ -33,7 +33,7 @@ export FLOW_DIR := $(FLOW)
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth scan floorplan place cts route finish eco signoff ci-place \
-        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases hold-classes hold-classes-cases scan-rules ir-budget grade-switch reference-pins compare-builds clean-flow cycle-carry sim-cases views-commit FORCE
+        check-floorplan pin-order ci signoff-ci early model clock-test four-state hold-crossings scan-shift views abstract-test figures capture-timing check-cases hold-classes hold-classes-cases scan-rules shift-clocks ir-budget grade-switch reference-pins compare-builds clean-flow cycle-carry sim-cases views-commit FORCE
 
 all: place
 
@@ -157,6 +157,8 @@ finish: $(FLOW)/6_final.odb
 ci-place: $(FLOW)/3_place.odb
 	CHECK_ODB=$(FLOW)/3_place.odb $(OPENROAD) flow/ci_checks.tcl
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW)/3_place.odb
+	$(MAKE) shift-clocks SHIFT_ODB=$(FLOW)/3_place.odb
+	bash tests/cases/shift_clocks_must_fail.sh $(FLOW)/3_place.odb
 
 CHECK_ODB ?= $(FLOW)/3_place.odb
 # The chains are stitched again after the tree, so the floorplan and scan
@@ -167,6 +169,13 @@ scan-rules: $(FLOW)/4_cts.odb
 
 check-floorplan:
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Every scan flip-flop and register has a rising clock edge in shift, with
+# the shift constraints on the final database (CI: the placed one)
+SHIFT_ODB ?= $(FLOW)/6_final.odb
+shift-clocks: $(SHIFT_ODB)
+	CHECK_ODB=$(SHIFT_ODB) CHECK_REPORT=build/shift_clocks/$(basename $(notdir $(SHIFT_ODB))).txt \
+	    $(OPENROAD) scripts/shift_clocks.tcl
 
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
@@ -266,6 +275,7 @@ check-cases: $(FLOW)/6_final.odb
 	FOUR_STATE_NETLIST=$(FLOW)/1_synth.v bash tests/four_state/must_fail.sh
 	bash tests/cases/eco_route_must_fail.sh
 	COMPARE_BUILD=build bash tests/cases/compare_builds_must_fail.sh
+	bash tests/cases/shift_clocks_must_fail.sh $(FLOW)/6_final.odb
 	$(MAKE) hold-classes-cases
 
 # Hold buffers of every stage by the path each repairs, its corner and mode,

@@ -12,7 +12,7 @@ mkdir -p build/own_checks
 : > $summary
 failed=0
 
-for check in clock-test four-state scan-rules scan-shift hold-crossings hold-classes figures capture-timing ir-budget \
+for check in clock-test four-state scan-rules shift-clocks scan-shift hold-crossings hold-classes figures capture-timing ir-budget \
              check-cases abstract-test grade-switch; do
     start=$(date +%s)
     if make --no-print-directory FLOW=${FLOW:-build/flow} $check > build/own_checks/$check.log 2>&1; then

@@ -7,8 +7,8 @@
 # arrival from the clock's mean at that corner, in ps.
 # REF_STEP = pick: for each mode and clock, the register whose largest offset
 # over SS, FF and TT is least, written to constraints/reference_pins.txt. The
-# modes need registers of their own: in shift, core reaches 4,197 registers
-# against 9,983 in the DDR modes, so its mean lies elsewhere.
+# modes need registers of their own: in shift, core comes from clk_scan
+# through its own root gate, so its mean lies elsewhere.
 set step    $::env(REF_STEP)
 set out_dir $::env(REF_OUT)
 

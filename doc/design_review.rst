@@ -238,10 +238,11 @@ No.  Failing case                          Severity  Fix                        
      SS against 266 to 328), while
      their typical-only views ask 50 ps
      of hold on every input
-32   The hold margins stacked: 15 ps at    low       One margin, ``HOLD_MARGIN`` = 10 ps, for     Tree-stage trials and the builds of the
+32   The hold margins stacked: 15 ps at    low       One margin, ``HOLD_MARGIN`` = 13 ps, for     Tree-stage trials and the builds of the
      the tree stage, 10 ps in the test               every repair on estimated parasitics: the    change, run record ``hold_buffers``;
      modes and at the route stage, over              5 ps that sign-off keeps at FF and the       hold at FF in the whole ``signoff`` run
      the constraints' 10 ps uncertainty              drift from the global-route estimate to
-                                                     extraction; the ECO on the extracted
-                                                     database keeps 5 ps
+                                                     extraction (up to 7.7 ps in build I), and
+                                                     a second route-stage round; the ECO on the
+                                                     extracted database keeps 5 ps
 ===  ====================================  ========  ===========================================  ==========================================

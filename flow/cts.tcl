@@ -281,7 +281,164 @@ global_connect
 
 source flow/restitch.tcl
 
+# ============================================================================
+# Early leaves
+# ============================================================================
+
+# The tree builder balances its branches coarsely. In build A of 0ae5b6c
+# (run record "Layout of the DDR5 and shift-timing fixes", section 3) flops
+# of the read generator's nibbles hung straight on a second-level buffer
+# were clocked from 279.7 ps at SS and the time wheel's gated slots up to
+# 363.5 ps: 83.8 ps of skew against the specification's 80, where this
+# stage's estimate had read 82.1. Every net of the tree that clocks flops,
+# gated or free, whose earliest flop lies more than skew_target under the
+# latest core sink at SS therefore gets a delay, one buffer a round while it
+# stays early: a BUFx4 in front of a leaf buffer that drives flops alone, or
+# else a BUFx8 leaf buffer that takes the net's flops over. Nets with a PHY
+# port register are left, since those budgets count from the PHY clock pin
+# and alert_n's output path is the setup-critical one. The SRAM clock pins
+# lie inside the spread and are left too. On build A's placement the
+# estimate then read 67.7 ps after repair, with 148 delay buffers.
+
+# The tree's clock cells below a net: buffers and clock gates whose output
+# drives further loads. The tree builder's dummy loads drive nothing.
+proc tree_cell_output {iterm} {
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+    } else {
+        return NULL
+    }
+    if {$output eq "NULL"} {
+        return NULL
+    }
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            return $output
+        }
+    }
+    return NULL
+}
+
+# Every net of the core tree that clocks flops, with those flops' clock pins
+# and whether the net also feeds further tree cells
+proc clock_leaves {net} {
+    set found {}
+    set flops {}
+    set cells 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set next [tree_cell_output $iterm]
+        if {$next ne "NULL"} {
+            incr cells
+            lappend found {*}[clock_leaves $next]
+        } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops $iterm
+        }
+    }
+    if {[llength $flops]} {
+        lappend found [list $net $flops [expr {$cells > 0}]]
+    }
+    return $found
+}
+
+set skew_target  62.0
+set port_names   [port_registers]
+set delays       0
 set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set latency [dict create]
+    set latest  0.0
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core] {
+        set ps [expr {[dict get $corners slow] * 1e12}]
+        dict set latency [string map {\\ ""} [get_full_name [$pin instance]]] $ps
+        set latest [expr {max($latest, $ps)}]
+    }
+    set early    {}
+    set skipped  0
+    set leaves   0
+    set earliest 1e9
+    foreach leaf [clock_leaves $core_net] {
+        lassign $leaf net flops mixed
+        incr leaves
+        set low  1e9
+        set port 0
+        foreach iterm $flops {
+            set name [string map {\\ ""} [[$iterm getInst] getName]]
+            if {[dict exists $port_names $name]} {
+                set port 1
+            }
+            if {[dict exists $latency $name]} {
+                set low [expr {min($low, [dict get $latency $name])}]
+            }
+        }
+        set earliest [expr {min($earliest, $low)}]
+        if {$latest - $low <= $skew_target} {
+            continue
+        }
+        if {$port} {
+            incr skipped
+            continue
+        }
+        lappend early $leaf
+    }
+    puts $report [format "early leaves, round %d        %6d  of %d, latest %.1f ps, earliest flop %.1f ps, %d with a port register left" \
+        $round [llength $early] $leaves $latest $earliest $skipped]
+    if {![llength $early]} {
+        break
+    }
+    foreach leaf $early {
+        lassign $leaf net flops mixed
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set delay_net [odb::dbNet_create $block clknet_delay_$delays]
+        $delay_net setSigType CLOCK
+        if {!$mixed && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            # A leaf buffer that drives flops alone: a BUFx4 in front of it
+            set inst   [$driver getInst]
+            set input  [$inst findITerm A]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clkbuf_delay_$delays]
+            set feed   [$input getNet]
+            $input disconnect
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $delay_net
+            $input connect $delay_net
+            $buffer setLocation {*}[$inst getLocation]
+        } else {
+            # Flops on a net that also feeds the tree, or behind a clock gate:
+            # a leaf buffer of the tree's BUFx8 takes them over, at their centre
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_delay_$delays]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delay_net
+            set xs {}
+            set ys {}
+            foreach iterm $flops {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+                $iterm disconnect
+                $iterm connect $delay_net
+            }
+            $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                                [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        }
+        $buffer setPlacementStatus PLACED
+        incr delays
+    }
+}
+puts $report [format "%-28s %6d" "leaf delay buffers" $delays]
+global_connect
+
 estimate_parasitics -placement
 report_insertion $report tree
 report_slack $report tree

@@ -70,6 +70,23 @@ checkpoint route_5_repair_design
 repair_timing -setup -setup_margin 5 -verbose
 checkpoint route_6_repair_setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# SRAM inputs. Extraction takes their hold further below this stage's
+# global-route estimate than any other endpoint's: up to 7.7 ps in build I of
+# the hold-buffer run and 13.6 ps in build A of 0ae5b6c (pattern SRAM 2
+# wd_in[24], +18.0 ps estimated and +4.4 ps extracted at FF, where the
+# inverter into the pin and the flop's output were 9.2 ps faster and the
+# common clock path 3.6 ps shorter), against the 8 ps that the margin holds
+# over the 5 ps kept at FF. Their clock pins therefore carry sram_guard more
+# than the constraints' 10 ps of hold uncertainty (clocks.tcl) in this
+# stage's hold repairs; the reports read the constraints' own.
+set sram_guard  10.0
+set sram_clocks {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    lappend sram_clocks [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+}
+set_clock_uncertainty -hold [expr {10.0 + $sram_guard}] $sram_clocks
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 checkpoint route_7_repair_hold
 set_cell_choice
@@ -96,7 +113,7 @@ estimate_parasitics -global_routing
 # more round repairs those on the rerouted nets (+10.1 ps in the trial of
 # that run that added it).
 set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
-puts $report [format "%-28s %8.1f ps" "hold after the repair" $worst_hold]
+puts $report [format "%-28s %8.1f ps (SRAM inputs with their guard)" "hold after the repair" $worst_hold]
 if {$worst_hold < $::env(HOLD_MARGIN)} {
     global_route -start_incremental
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
@@ -109,6 +126,7 @@ if {$worst_hold < $::env(HOLD_MARGIN)} {
     checkpoint route_9c_end_incremental
     estimate_parasitics -global_routing
 }
+unset_clock_uncertainty -hold $sram_clocks
 report_slack $report repaired
 report_insertion $report grt
 report_cells $report repaired

@@ -8,21 +8,14 @@ VT_LIST        ?= LVT RVT SLVT
 DIE_SIDE       ?= 170.64
 GATE_MIN_FLOPS ?= 8
 PLACE_DENSITY  ?= 0.60
-# Hold margin of the flow's repairs on estimated parasitics (tree and route
-# stages): sign-off keeps 5 ps of hold at FF over the
+# Hold margin of every repair on estimated parasitics (tree, shift, capture
+# and route stages), set once: sign-off keeps 5 ps of hold at FF over the
 # 10 ps uncertainty in the constraints, and extraction took up to 7.7 ps from
 # the global-route estimate at the endpoints within 15 ps of hold at FF in
 # build I of the hold-buffer run (SRAM write data; median 0.6 ps), where a
-# margin of 10 left +3.8 ps at FF. The route stage adds a guard on the SRAM
-# inputs (route.tcl). The ECO on the extracted database keeps the 5 ps alone.
+# margin of 10 left +3.8 ps at FF. The ECO on the extracted database keeps
+# the 5 ps alone.
 HOLD_MARGIN    ?= 13
-# The test modes' hold is repaired once, on placement parasitics (4_2_shift,
-# 4_3_capture), and the route stage repairs only the flow's constraints. In
-# build A of 0ae5b6c extraction then took a PHY input in shift
-# (ca_cs_n[3] to select_captured[3]) from the 13.0 ps that its stage left to
-# +3.83 ps at FF, 9.2 ps, so those stages keep 5 ps over that drift with a
-# few ps to spare.
-TEST_HOLD_MARGIN ?= 18
 SIGNOFF_ARGS   ?=
 TOP_PARAMS     ?=
 
@@ -117,12 +110,12 @@ $(FLOW)/4_1_cts.odb: $(FLOW)/4_1_cts.sha
 # - shift: the PHY inputs, which take no PHY budget in shift
 # - capture: between the two roots, which the other modes leave free because
 #   the roots are asynchronous there
-$(eval $(call stamp,4_cts,$(FLOW)/4_1_cts.odb flow/modes.tcl constraints/shift.sdc constraints/capture.sdc $(BACKEND_INPUTS),$(TEST_HOLD_MARGIN)))
+$(eval $(call stamp,4_cts,$(FLOW)/4_1_cts.odb flow/modes.tcl constraints/shift.sdc constraints/capture.sdc $(BACKEND_INPUTS),$(HOLD_MARGIN)))
 $(FLOW)/4_cts.odb: $(FLOW)/4_cts.sha
 	$(call run_stage,4_2_shift,MODES_INPUT=$(FLOW)/4_1_cts.odb MODES_OUTPUT=$(FLOW)/4_2_shift.odb \
-	    MODES_SDC=constraints/shift.sdc MODES_HOLD_MARGIN=$(TEST_HOLD_MARGIN) $(OPENROAD) flow/modes.tcl)
+	    MODES_SDC=constraints/shift.sdc MODES_HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/modes.tcl)
 	$(call run_stage,4_3_capture,MODES_INPUT=$(FLOW)/4_2_shift.odb MODES_OUTPUT=$(FLOW)/4_cts.odb \
-	    MODES_SDC=constraints/capture.sdc MODES_HOLD_MARGIN=$(TEST_HOLD_MARGIN) $(OPENROAD) flow/modes.tcl)
+	    MODES_SDC=constraints/capture.sdc MODES_HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/modes.tcl)
 
 # route.tcl writes 5_1_grt.odb, stops there unless the global routes have
 # no overflow and setup is within 30 ps, then writes 5_2_route.odb

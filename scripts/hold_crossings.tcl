@@ -72,6 +72,7 @@ set judged 0
 # Capture's own buffers mend hold between the roots on purpose and are only
 # counted. The flow's and shift's buffers are judged.
 set capture_buffers 0
+set scan_enables 0
 foreach inst [$block getInsts] {
     if {[string match capture_hold* [$inst getName]] && [is_buffer $inst]} {
         incr capture_buffers
@@ -89,6 +90,15 @@ foreach inst [$block getInsts] {
             continue
         }
         if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        # A scan flop's SE pin is fed only by the scan_en port's tree. The
+        # shift stage pads that tree where scan_en meets a clock gate's test
+        # enable, timed against the scan clock in shift; the flow's
+        # constraints hold no hold path to SE, since scan_en is quasi-static
+        # there. Such endpoints are counted, not judged.
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            incr scan_enables
             continue
         }
 
@@ -125,6 +135,7 @@ set failed [expr {[llength $first_stage_buffers] > 0 || [llength $crossing_buffe
 puts [format "%-44s %s" "database" $odb_file]
 puts [format "%-44s %6d" "hold buffers of the flow and shift" $hold_buffers]
 puts [format "%-44s %6d" "hold buffers of capture, not judged" $capture_buffers]
+puts [format "%-44s %6d" "scan-enable endpoints, not judged" $scan_enables]
 puts [format "%-44s %6d" "endpoints without a timed hold path" $unread]
 puts [format "%-44s %6d" "flop endpoints judged by their hold path" $judged]
 puts [format "%-44s %6d" "hold paths without a clock" $unclocked]

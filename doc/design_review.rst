@@ -14,7 +14,8 @@ cases through it. A second set of cases was worked later against the plan and th
 Each finding of those two reviews was shown with a failing case, and the plan or the
 specification was changed before the affected unit was written. A third review, of the clock
 roots after the RTL freeze, is in section 4, a fourth, of release 1.0 as a clean clone builds
-it, in section 5, and a fifth, of the hold buffers of release 1.0.1, in section 6. The last
+it, in section 5, a fifth, of the hold buffers of release 1.0.1, in section 6, and a sixth, of
+the layout of the DDR5 and shift-timing fixes, in section 7. The last
 column names the test or run that covers the finding. A test marked *open* does not exist yet
 or does not pass yet, and stands in the project's pending list.
 
@@ -245,4 +246,33 @@ No.  Failing case                          Severity  Fix                        
                                                      extraction (up to 7.7 ps in build I), and
                                                      a second route-stage round; the ECO on the
                                                      extracted database keeps 5 ps
+===  ====================================  ========  ===========================================  ==========================================
+
+7. Layout review of the DDR5 and shift-timing fixes
+===================================================
+
+Build A of ``0ae5b6c`` laid out the RTL with the DDR5 ``MRW_LAST`` fields and CA1 framing and
+the shift constraints that clock every gate (run record ``ddr5_fixes``). Its sign-off and own
+checks gave the findings below.
+
+===  ====================================  ========  ===========================================  ==========================================
+No.  Failing case                          Severity  Fix                                          Covered by
+===  ====================================  ========  ===========================================  ==========================================
+33   ``shift`` held ``scan_en`` on the     high      The scan flops' SE pins are held in place    ``make shift-clocks`` on the placed and
+     port, so OpenSTA passed no edge                 of the port (``shift.sdc``)                  final databases, with its bad case
+     through the functional clock gates:                                                          (``scan_en`` held on the port: 4,282 of
+     about 5,800 scan flops had no clock                                                          10,068 scan flops clocked, FAIL)
+     in the shift hold repair, sign-off
+     and the shift view
+34   A new placement gave a tree with      medium    The tree stage delays every net that         ``make figures`` on the final database;
+     83.8 ps of ``core`` skew at SS:                 clocks flops more than 62 ps under the       the tree stage's own estimate in
+     flops on second-level buffers at                latest sink, one buffer a round              ``4_cts.txt``; *open* until a routed
+     279.7 ps, gated time-wheel slots at                                                          build of the change (row
+     363.5 ps                                                                                     ``core_skew_80ps``)
+35   Hold at FF fell 9 to 14 ps from the   medium    The route stage gives the SRAM clock pins    Hold at FF in the whole ``signoff`` run;
+     last repair's estimate to                       10 ps more hold uncertainty in its           *open* until a routed build of the
+     extraction on an SRAM write-data                repairs. For the PHY inputs in ``shift``     change, and for the PHY inputs in
+     input (+4.4 ps) and a PHY input in              none yet: 18 ps for the test-mode stages     ``shift`` (row ``hold_ff_5ps``)
+     ``shift`` (+3.83 ps), under the                 gave 4,358 shift buffers (439 at 13 ps)
+     5 ps kept at FF                                 and was withdrawn
 ===  ====================================  ========  ===========================================  ==========================================

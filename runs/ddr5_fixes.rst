@@ -148,6 +148,10 @@ The own checks of ``make signoff`` ran on A after the first whole run (``scripts
   they must (the shift-clock case: 4,282 of 10,068 scan flops clocked with ``scan_en`` held on
   the port).
 
+CI ran ``.ci/run`` on clean clones with an empty ``HOME``: at ``f767780`` status 0 in 23
+minutes, and at ``a9c303b`` (at low priority beside build A2) status 0 in 25 minutes. The
+commits after it change the run records, the README and the integration notes alone.
+
 5. Fixes put into the next run
 ==============================
 
@@ -200,4 +204,3 @@ buffers in all; 46,558 cells and
   not tried.
 - The early-leaf target of 62 ps and the SRAM guard of 10 ps rest on build A's placement and
   drift alone.
-- CI ran on a clean clone of ``f767780`` with an empty ``HOME``: status 0 in 23 minutes.

@@ -191,12 +191,18 @@ buffers in all; 46,558 cells and
 7,742.7 um2; ``core`` skew 72.6 ps at SS over 294.6 to 367.2 ps (A: 85.1 ps at global route,
 83.8 ps extracted) and 53.3 ps at FF.
 
+Detailed routing started at about 14:20; its first pass left 18,989 markers, as A's 19,297 had.
+A2 was stopped at 15:09, 80% through the second pass, to end the work between runs. Its
+``5_1_grt.odb`` is kept in the build folder, and the route stage restarts from it with
+``ROUTE_STAGE=detailed``, so whether the skew and the SRAM hold hold after extraction is not
+known yet.
+
 
 7. Not done
 ===========
 
-- Release 1.1: two clean builds of main's flow, its views and record, a clean-clone ``make
-  signoff`` and the ``--release`` run were not made, nor a whole ``signoff`` run on A2.
+- Build A2 was not finished (section 6). Release 1.1 (two clean builds of main's flow, its
+  views and record, a clean-clone ``make signoff`` and the ``--release`` run) was not made.
 - The PHY inputs in ``shift`` have no fix: their hold is repaired once, on placement
   parasitics, and a blanket test-mode margin costs thousands of buffers on scan hops. A repair
   of the ``shift`` constraints on global-route parasitics, in a session of its own between the

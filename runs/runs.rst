@@ -38,13 +38,15 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 23     Builds A and B (two)    SIGNOFF PASS         +30.9     0        +3.83    0         0      7,726        ddr5_fixes
 24     Early-leaf trial T      tree stage, repair   +10.5     0        +12.8    n/a       n/a    7,602        ddr5_fixes
 25     Test margin 18 (A2)     shift stage          n/a       n/a      +16.2    n/a       n/a    8,075        ddr5_fixes
-26     Build A2 (95de246)      global route         +10.8     0        +13.0    0         n/a    7,743        ddr5_fixes
+26     Build A2 (95de246)      stopped in DR        +10.8     0        +13.0    0         n/a    7,743        ddr5_fixes
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
 Builds A and B, clean clones of ``0ae5b6c``, were equal in every stage database; A's whole run
 at ``d87ed1f`` used A's own views and record. Its hold at FF (+3.83 ps) and its ``core`` skew
 (83.8 ps, ``make figures``) miss the plan's 5 ps and the specification's 80 ps. Run 25 was
 stopped at the start of its route stage once its ``shift`` stage had added 4,358 hold buffers.
+Build A2's figures are those of its global routes; it was stopped in its second detailed-routing
+pass.
 
 Build I failed ``rebuilt`` and ``record`` alone, both expected of a changed flow before its
 views and record are committed; its hold at FF (+3.83 ps) was under the 5 ps kept at FF. Build M's

@@ -21,7 +21,7 @@ a pending row: `core` skew of 83.8 ps at SS against the specification's 80 (`mak
 fails; row `core_skew_80ps`), and hold at FF of +3.83 ps in `shift` and +4.4 ps in the DDR
 modes, above sign-off's 0 but under the 5 ps that the plan keeps (row `hold_ff_5ps`). Main's flow
 differs from A's: the tree stage delays early leaves and the route stage guards the SRAM inputs'
-hold (`95de246`). Build A2 of that flow, from A's placement, reached global route with 72.6 ps of skew at SS (A: 85.1 there) and 13.0 ps of hold at FF after its repair, the SRAM inputs with 10 ps more. Until a build of main's flow is signed off and its views and
+hold (`95de246`). Build A2 of that flow, from A's placement, reached global route with 72.6 ps of skew at SS (A: 85.1 there) and 13.0 ps of hold at FF after its repair, the SRAM inputs with 10 ps more; it was stopped in detailed routing, so its extracted figures are not known. Until a build of main's flow is signed off and its views and
 record are committed, `rebuilt` and `record` fail on a build of main (rows `aktau_rcd:rebuilt`,
 `aktau_rcd:record`). Release 1.1 is not made; release 1.0.1 (commit `5517d12`, tag `v1.0.1`) is
 the latest, and releases are listed in `doc/releases.rst`. Open items are listed under "Closed

@@ -123,23 +123,31 @@ $(eval $(call stamp,5_route,$(FLOW)/4_cts.odb flow/route.tcl $(BACKEND_INPUTS),$
 $(FLOW)/5_2_route.odb: $(FLOW)/5_route.sha
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
 
-$(eval $(call stamp,6_final,$(FLOW)/5_2_route.odb flow/finish.tcl $(BACKEND_INPUTS),$(VT_LIST)))
-$(FLOW)/6_final.odb $(FLOW)/6_final.gds: $(FLOW)/6_final.sha
-	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
-
-# The ECO works on the routed database in one mode's constraints and writes
-# 5_3_eco.odb, which finish.tcl then fills (FINISH_INPUT). It is run by hand
-# when needed and is not part of the chain above. ECO_HOLD_MARGIN sets its
-# hold margin. Each route runs in a session of its own. When the router stops
-# on a pin of an untouched net (DRT-1231), that net's wires are removed and the
-# route runs again, up to ECO_ROUTE_ROUNDS rounds (3). ECO_REROUTE_NETS can
-# name further nets to route again. The routed database must exist, since
-# the stamps hold paths and another FLOW would rebuild the chain.
-ECO_SDC ?= constraints/flow.sdc
-eco:
-	@test -f $(FLOW)/5_2_route.odb || { echo "no routed database in $(FLOW)"; exit 1; }
+# The ECO stage mends hold under ECO_HOLD_MARGIN in sign-off's constraints of
+# one mode on the routed database, with its own extraction (flow/eco.tcl), and
+# writes the database unrouted again when nothing is under it. The mode is
+# shift: it times the scan inputs into the first flops of the chains as the
+# DDR modes do, and the PHY inputs against the mean register arrival, which
+# the DDR modes time against the PHY clock with their whole budget.
+ECO_SDC         ?= constraints/shift.sdc
+ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_MARGIN
+$(eval $(call stamp,5_3_eco,$(FLOW)/5_2_route.odb flow/eco.tcl $(ECO_SDC) constraints/reference_pins.txt $(BACKEND_INPUTS),$(ECO_HOLD_MARGIN)))
+$(FLOW)/5_3_eco.odb: $(FLOW)/5_3_eco.sha
 	$(call run_stage,5_3_eco,ECO_SDC=$(ECO_SDC) $(OPENROAD) flow/eco.tcl)
+
+$(eval $(call stamp,6_final,$(FLOW)/5_3_eco.odb flow/finish.tcl $(BACKEND_INPUTS),$(VT_LIST)))
+$(FLOW)/6_final.odb $(FLOW)/6_final.gds: $(FLOW)/6_final.sha
 	$(call run_stage,6_final,FINISH_INPUT=$(FLOW)/5_3_eco.odb $(OPENROAD) flow/finish.tcl)
+
+# The ECO stage reads ECO_SDC as sign-off reads it, with the reference
+# registers of reference_pins.txt, and fails if it cannot keep them.
+# ECO_SPEF_SLOW and ECO_SPEF_FAST can name sign-off's SPEF of SS and FF in
+# place of its own extraction. Each route runs in a session of its own. When
+# the router stops on a pin of an untouched net (DRT-1231), that net's wires
+# are removed and the route runs again, up to ECO_ROUTE_ROUNDS rounds (3).
+# ECO_REROUTE_NETS can name further nets to route again.
+eco: $(FLOW)/5_3_eco.odb
 
 cts:    $(FLOW)/4_cts.odb
 route:  $(FLOW)/5_2_route.odb

@@ -10,10 +10,19 @@ set name   [file rootname [file tail $output]]
 load_corners $input
 set ::clock_tree_built 1
 
-# ECO_SDC names the mode whose misses are mended, by default the flow's
+# ECO_SDC names the mode whose misses are mended, by default the flow's.
+# A mode's constraints are read as sign-off reads them: port budgets count
+# from the registers of reference_pins.txt. An input's hold takes credit for
+# the clock path that it shares with its capture register through that
+# register, and the register nearest the mean in a session of two corners
+# can share much more of the tree than sign-off's, so an ECO on it can miss
+# what sign-off sees. A session that cannot keep the file's registers fails.
 if {[info exists ::env(ECO_SDC)]} {
-    set ::reference_nearest 1
+    set ::reference_nearest 0
     read_sdc $::env(ECO_SDC)
+    if {[array exists ::clock_arrival::chosen] && [array size ::clock_arrival::chosen]} {
+        error "ECO_SDC: [join [array names ::clock_arrival::chosen] {, }] took the register nearest the mean, not that of reference_pins.txt"
+    }
 } else {
     read_constraints
 }
@@ -140,6 +149,16 @@ dict for {net_name pins} $places_after {
 }
 puts $report [format "%-28s %6d" "nets routed again" [dict size $cleared]]
 global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
+
+# With nothing to mend, the routed database goes on as it is
+if {![llength $changed] && ![dict size $cleared]} {
+    puts $report "no edit: routing left as it was"
+    write_db $output
+    report_slack $report after
+    report_cells $report after
+    close $report
+    exit 0
+}
 
 # ============================================================================
 # Routing

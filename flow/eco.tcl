@@ -10,26 +10,6 @@ set name   [file rootname [file tail $output]]
 load_corners $input
 set ::clock_tree_built 1
 
-# ECO_SDC names the mode whose misses are mended, by default the flow's.
-# A mode's constraints are read as sign-off reads them: port budgets count
-# from the registers of reference_pins.txt. An input's hold takes credit for
-# the clock path that it shares with its capture register through that
-# register, and the register nearest the mean in a session of two corners
-# can share much more of the tree than sign-off's, so an ECO on it can miss
-# what sign-off sees. A session that cannot keep the file's registers fails.
-if {[info exists ::env(ECO_SDC)]} {
-    set ::reference_nearest 0
-    read_sdc $::env(ECO_SDC)
-    if {[array exists ::clock_arrival::chosen] && [array size ::clock_arrival::chosen]} {
-        error "ECO_SDC: [join [array names ::clock_arrival::chosen] {, }] took the register nearest the mean, not that of reference_pins.txt"
-    }
-} else {
-    read_constraints
-}
-set_propagated_clock [all_clocks]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-set block [ord::get_db_block]
-
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ============================================================================
@@ -70,6 +50,29 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
         read_spef -corner $corner $flow_dir/${name}_before.spef
     }
 }
+
+# The constraints are read once the parasitics are, since the reference
+# registers are judged on the clock arrivals.
+#
+# ECO_SDC names the mode whose misses are mended, by default the flow's.
+# A mode's constraints are read as sign-off reads them: port budgets count
+# from the registers of reference_pins.txt. An input's hold takes credit for
+# the clock path that it shares with its capture register through that
+# register, and the register nearest the mean in a session of two corners
+# can share much more of the tree than sign-off's, so an ECO on it can miss
+# what sign-off sees. A session that cannot keep the file's registers fails.
+if {[info exists ::env(ECO_SDC)]} {
+    set ::reference_nearest 0
+    read_sdc $::env(ECO_SDC)
+    if {[array exists ::clock_arrival::chosen] && [array size ::clock_arrival::chosen]} {
+        error "ECO_SDC: [join [array names ::clock_arrival::chosen] {, }] took the register nearest the mean, not that of reference_pins.txt"
+    }
+} else {
+    read_constraints
+}
+set_propagated_clock [all_clocks]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set block [ord::get_db_block]
 
 set report [open $report_dir/${name}.txt w]
 fconfigure $report -buffering line

@@ -85,7 +85,7 @@ without_date() {
 }
 
 for name in 2_1_scan.odb 2_floorplan.odb 3_1_global.odb 3_place.odb 4_1_cts.odb 4_2_shift.odb \
-            4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb; do
+            4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb; do
     if [ -f "$a/flow/$name" ] && [ -f "$b/flow/$name" ]; then
         compare_odb $name
     else

@@ -23,7 +23,7 @@ import sys
 
 STAGES = ["tree", "shift", "capture", "route", "eco"]
 MODE_OF_STAGE = {"tree": "flow", "shift": "shift", "capture": "capture",
-                 "route": "flow", "eco": "flow"}
+                 "route": "flow", "eco": "shift"}
 MODES = ["flow", "shift", "capture"]
 CORNERS = ["ss", "ff"]
 CLASSES = [

@@ -72,7 +72,8 @@ if [ $failed -ne 0 ]; then
     exit 1
 fi
 
-# Buffers of each mode: tree, route and ECO repair in the flow constraints
+# Buffers of each mode: tree and route repair in the flow constraints, the
+# ECO stage in those of shift (the Makefile's ECO_SDC)
 python3 - "$out" <<'EOF'
 import os, sys
 out = sys.argv[1]
@@ -84,7 +85,7 @@ def names(stage):
 final = names("final")
 order = ["tree", "shift", "capture", "route", "eco"]
 stage_sets = {stage: names(stage) for stage in order}
-modes = {"flow": ["tree", "route", "eco"], "shift": ["shift"], "capture": ["capture"]}
+modes = {"flow": ["tree", "route"], "shift": ["shift", "eco"], "capture": ["capture"]}
 for mode, stages in modes.items():
     with open(os.path.join(out, f"buffers_{mode}.txt"), "w") as handle:
         for name in sorted(final):

@@ -238,7 +238,8 @@ views: build/views/views.txt
 
 # The reference registers of the port budgets, chosen on the final database
 # with the views' SPEF. Run by hand after a release build, like views-commit:
-# the file is an input of the sign-off constraints, never of the flow.
+# the file is an input of the sign-off constraints and of the ECO stage, so
+# a new choice runs the ECO stage again.
 reference-pins: views
 	mkdir -p build/reference
 	rm -f build/reference/offsets_*.txt

@@ -252,8 +252,9 @@ No.  Failing case                          Severity  Fix                        
 ===================================================
 
 Build A of ``0ae5b6c`` laid out the RTL with the DDR5 ``MRW_LAST`` fields and CA1 framing and
-the shift constraints that clock every gate (run record ``ddr5_fixes``). Its sign-off and own
-checks gave the findings below.
+the shift constraints that clock every gate (run record "layout of the DDR5 and shift-timing
+fixes"). Its sign-off and own checks gave findings 33 to 35; build A2, the layout of the fixes
+for 34 and 35 (run record "layout of the early-leaf clock tree"), gave finding 36.
 
 ===  ====================================  ========  ===========================================  ==========================================
 No.  Failing case                          Severity  Fix                                          Covered by
@@ -264,15 +265,25 @@ No.  Failing case                          Severity  Fix                        
      about 5,800 scan flops had no clock                                                          10,068 scan flops clocked, FAIL)
      in the shift hold repair, sign-off
      and the shift view
-34   A new placement gave a tree with      medium    The tree stage delays every net that         ``make figures`` on the final database;
-     83.8 ps of ``core`` skew at SS:                 clocks flops more than 62 ps under the       the tree stage's own estimate in
-     flops on second-level buffers at                latest sink, one buffer a round              ``4_cts.txt``; *open* until a routed
-     279.7 ps, gated time-wheel slots at                                                          build of the change (row
-     363.5 ps                                                                                     ``core_skew_80ps``)
-35   Hold at FF fell 9 to 14 ps from the   medium    The route stage gives the SRAM clock pins    Hold at FF in the whole ``signoff`` run;
-     last repair's estimate to                       10 ps more hold uncertainty in its           *open* until a routed build of the
-     extraction on an SRAM write-data                repairs. For the PHY inputs in ``shift``     change, and for the PHY inputs in
-     input (+4.4 ps) and a PHY input in              none yet: 18 ps for the test-mode stages     ``shift`` (row ``hold_ff_5ps``)
-     ``shift`` (+3.83 ps), under the                 gave 4,358 shift buffers (439 at 13 ps)
-     5 ps kept at FF                                 and was withdrawn
+34   A new placement gave a tree with      medium    The tree stage delays every net that         ``make figures`` on the final database
+     83.8 ps of ``core`` skew at SS:                 clocks flops more than 62 ps under the       (build A2: 76.1 ps at SS, 55.6 ps at
+     flops on second-level buffers at                latest sink, one buffer a round              FF); the late-SRAM case of ``make
+     279.7 ps, gated time-wheel slots at                                                          check-cases``; the tree stage's own
+     363.5 ps                                                                                     estimate in ``4_cts.txt``
+35   Hold at FF fell 9 to 14 ps from the   medium    The route stage gives the SRAM clock pins    Hold at FF in the whole ``signoff`` run
+     last repair's estimate to                       10 ps more hold uncertainty in its           (build A2: +5.28 ps in every mode); the
+     extraction on an SRAM write-data                repairs; the ECO stage repairs hold of       ECO stage's report ``5_3_eco.txt``
+     input (+4.4 ps) and a PHY input in              sign-off's ``shift`` constraints to 5 ps
+     ``shift`` (+3.83 ps), under the                 on the routed database (row 36)
+     5 ps kept at FF
+36   The flow's sessions take the port     high      The ECO stage reads ``shift.sdc`` with the   ``signoff`` slack on build A2 before
+     budgets from the register nearest               registers of ``reference_pins.txt``, as      (FAIL, -9.7 ps) and after the ECO stage
+     the mean, which in build A2 shared              sign-off does, after its own extraction,     (PASS, +18.5 ps at SS); the stage's own
+     the tree with a scan chain's first              and fails when the session cannot keep       failure when it could not keep the
+     flop down to its delay chain (45.5              them                                         registers (read before the parasitics)
+     ps of hold credit at FF) where
+     sign-off's register shares it only
+     to the root join: ``scan_in[28]``
+     missed hold by 9.7 ps at SS in every
+     mode, unseen by the flow
 ===  ====================================  ========  ===========================================  ==========================================

@@ -197,6 +197,9 @@ A2 was stopped at 15:09, 80% through the second pass, to end the work between ru
 ``ROUTE_STAGE=detailed``, so whether the skew and the SRAM hold hold after extraction is not
 known yet.
 
+Its route stage was finished, extracted, mended by the ECO stage and signed off later: run
+record "layout of the early-leaf clock tree".
+
 
 7. Not done
 ===========

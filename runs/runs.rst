@@ -39,14 +39,19 @@ No.    Run                     Stage reached        WNS (ps)  TNS      Hold     
 24     Early-leaf trial T      tree stage, repair   +10.5     0        +12.8    n/a       n/a    7,602        ddr5_fixes
 25     Test margin 18 (A2)     shift stage          n/a       n/a      +16.2    n/a       n/a    8,075        ddr5_fixes
 26     Build A2 (95de246)      stopped in DR        +10.8     0        +13.0    0         n/a    7,743        ddr5_fixes
+27     Clean clone C           stopped in DR        +10.8     0        +13.0    0         n/a    7,743        early_leaves
+28     Build A2, routed        slack check FAIL     +1.6      0        -9.8     0         0      7,743        early_leaves
+29     Build A2, ECO stage     SIGNOFF PASS         +1.6      0        +5.28    0         0      7,743        early_leaves
 =====  ======================  ===================  ========  =======  =======  ========  =====  ===========  ====================
 
 Builds A and B, clean clones of ``0ae5b6c``, were equal in every stage database; A's whole run
 at ``d87ed1f`` used A's own views and record. Its hold at FF (+3.83 ps) and its ``core`` skew
 (83.8 ps, ``make figures``) miss the plan's 5 ps and the specification's 80 ps. Run 25 was
 stopped at the start of its route stage once its ``shift`` stage had added 4,358 hold buffers.
-Build A2's figures are those of its global routes; it was stopped in its second detailed-routing
-pass.
+Build A2 was stopped in its second detailed-routing pass (run 26) and routed later from its saved
+global routes (run 28); clean clone C equalled its databases through global routing and was
+stopped in detailed routing. Run 28's figures are those of ``signoff --only slack``; run 29 is
+the same layout after the ECO stage, signed off with its own views and record.
 
 Build I failed ``rebuilt`` and ``record`` alone, both expected of a changed flow before its
 views and record are committed; its hold at FF (+3.83 ps) was under the 5 ps kept at FF. Build M's
